@@ -1,0 +1,47 @@
+{
+  "top": "sandpiper_tlb",
+  "files": [
+    "rtl/tlb_pkg.sv",
+    "rtl/tlb_sync.sv",
+    "rtl/tlb_reset_sync.sv",
+    "rtl/tlb_clock_gate.sv",
+    "rtl/tlb_clock_mux.sv",
+    "rtl/tlb_delay_line.sv",
+    "rtl/tlb_sram_128x64.sv",
+    "rtl/tlb_sram_256x64.sv",
+    "rtl/tlb_regfile_64x64.sv",
+    "rtl/tlb_passthru.sv",
+    "rtl/tlb_port.sv",
+    "rtl/tlb_xbar.sv",
+    "rtl/tlb_bank.sv",
+    "rtl/tlb_walker.sv",
+    "rtl/tlb_walk_unit.sv",
+    "rtl/tlb_replay.sv",
+    "rtl/tlb_cmd.sv",
+    "rtl/tlb_regs.sv",
+    "rtl/sandpiper_tlb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5},
+    {"port": "scan_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "tb_sandpiper",
+    "files": ["model/tlb_ref_pkg.sv", "tb/tb_sandpiper.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=utlb_hit_rate"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tlb_ref_pkg.sv",
+  "macros": ["fakeram7_128x64", "fakeram_256x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_mtlb_hit_rate", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,469 @@
+Sandpiper-TLB interface
+=======================
+
+Sandpiper-TLB translates the virtual addresses of node fetches for the four
+traversal units of one ray-tracing core. This page gives what is seen at the
+ports and in the registers, fully enough to build a testbench and a reference
+model from. Where two requests can meet on one address or resource, it gives the
+outcome or says that the order is free.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Function
+   * - ``clk``
+     - Core clock, 1.1 GHz. Every port except AHB-Lite is sampled on its rising edge.
+   * - ``hclk``
+     - Fabric clock, 400 MHz, asynchronous to ``clk``. Clocks the AHB-Lite port.
+   * - ``rst_n``
+     - Core-domain reset, active low.
+   * - ``hresetn``
+     - Fabric-domain reset, active low.
+   * - ``scan_clk``, ``scan_en``, ``scan_trim[1:0]``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - Scan. ``scan_en`` is 0 in functional operation. ``scan_trim`` is static and
+       selects the stagger taps. ``scan_out`` is 0 in the RTL; the chains are
+       stitched in the layout.
+
+Both resets may be asserted and released at any time, asynchronously to every
+clock. Each is synchronized inside its own domain by three flops. The second
+stage clears the registers that drive the domain's handshake outputs, and the
+third stage clears the rest of the domain, so a port's ready and valid outputs
+are low from one edge before the logic behind them is reset until after it has
+left reset.
+
+Minimum reset lengths, with both clocks running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it must clear
+   * - ``rst_n``
+     - 16 cycles of ``clk`` and 4 cycles of ``hclk``
+     - the core synchronizer (3 edges), the core pipeline, and the copy of the
+       core reset in the fabric domain (3 ``hclk`` edges), which must in turn
+       withdraw a pending command before the core leaves reset
+   * - ``hresetn``
+     - 8 cycles of ``hclk``
+     - the fabric synchronizer (3 edges) and the AHB-Lite slave
+
+Core reset (``rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears the micro-TLBs, the request, response, miss and walker
+state, the replay queue (parked requests are lost and get no response), the
+fault channel and the AXI4 master. It does not clear the pass-through stages,
+which carry data only. It does not clear the table bases held in the core
+domain, nor the fabric registers.
+
+While ``rst_n`` is low, and until the sweep below has ended, ``tpN_req_ready``,
+``tpN_rsp_valid``, ``axi_arvalid``, ``axi_rready`` and ``flt_valid`` are 0.
+A read that was outstanding on AXI4 when the reset came is abandoned; the L2
+port is reset with the same ``rst_n``, so no beat for it arrives afterwards.
+
+After the core leaves reset, the block writes every set of the four banks and of
+the walk cache invalid (256 cycles, one set of each macro a cycle). No request is
+accepted and no walk starts until this sweep ends. ``tpN_req_ready`` rises at
+most 300 cycles of ``clk`` after ``rst_n`` rises. A request offered in the first
+cycle that ``tpN_req_ready`` is 1 is accepted and answered normally.
+
+Fabric reset (``hresetn``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fabric reset clears the AHB-Lite slave, the fabric copies of the table bases
+(they read 0 afterwards), and the status flags. A command already handed to the
+core runs to completion there; the fabric reports the block busy until the core
+has finished it, so the first command written after a fabric reset never
+overlaps an old one. Traffic on the traversal, AXI4 and fault ports continues
+undisturbed through a fabric reset.
+
+``ahb_hreadyout`` is 1 while ``hresetn`` is low, as AHB-Lite requires. A
+transfer whose address phase arrives after ``hresetn`` rises but before the
+fabric logic has left reset is accepted; its data phase is extended
+(``ahb_hreadyout`` 0) until the logic is out of reset, and then completes as in
+normal operation.
+
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+Both domains behave as above. Their order of release is free.
+
+Traversal ports
+---------------
+
+Each of the four ports (N = 0 to 3) has a request channel and a response
+channel, each a valid/ready handshake. A transfer takes place on a rising edge
+of ``clk`` where valid and ready are both 1. A valid, once raised, is held with
+its data until the transfer (the block follows this rule on its outputs and
+relies on it at its inputs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``tpN_req_valid``
+     - in
+     - 1
+     - request valid
+   * - ``tpN_req_ready``
+     - out
+     - 1
+     - request accepted when valid is also 1; driven by a register
+   * - ``tpN_req_va``
+     - in
+     - 48
+     - virtual address of the node
+   * - ``tpN_req_ray``
+     - in
+     - 16
+     - ray ID, returned with the response
+   * - ``tpN_req_ctx``
+     - in
+     - 4
+     - context, selects the table base
+   * - ``tpN_rsp_valid``
+     - out
+     - 1
+     - response valid; driven by a register
+   * - ``tpN_rsp_ready``
+     - in
+     - 1
+     - response taken when valid is also 1
+   * - ``tpN_rsp_ray``
+     - out
+     - 16
+     - the request's ray ID
+   * - ``tpN_rsp_pa``
+     - out
+     - 34
+     - physical address bits 39 to 6 of the node; 0 unless the status is OK
+   * - ``tpN_rsp_status``
+     - out
+     - 2
+     - outcome, see below
+
+.. list-table:: Response status
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - OK
+     - translated; ``tpN_rsp_pa`` holds the address
+   * - 1
+     - MISALIGNED
+     - ``tpN_req_va[5:0]`` was not 0; no lookup was made
+   * - 2
+     - ABORTED
+     - the request faulted and software aborted its page
+   * - 3
+     - BUS_ERROR
+     - a descriptor read of the walk returned SLVERR or DECERR
+
+Every accepted request gets exactly one response on its own port, with its ray
+ID. The order of responses on a port is free: a micro-TLB hit overtakes earlier
+misses, and misses return in the order their lookups or walks end. Ray IDs need
+not be unique; the block carries them only.
+
+Translation of a request is defined by the page tables in memory at the time its
+walk reads them, or by an entry cached from an earlier walk that no invalidation
+has removed since. Software must invalidate after changing a descriptor that may
+be cached.
+
+Latency and rate
+~~~~~~~~~~~~~~~~
+
+Latency is counted in rising edges of ``clk`` from the edge that accepts the
+request (E0) to the edge that loads the response into the output register, that
+is, the first edge at which ``tpN_rsp_valid`` is 1 for it.
+
+* A micro-TLB hit, and a misaligned request, have latency 1 when the output
+  register is free or being emptied on that edge.
+* A main-TLB hit has latency 6 without contention, and at most 9.
+* Each port accepts one request a cycle while its requests hit the micro-TLB and
+  ``tpN_rsp_ready`` is held at 1, so the block sustains four translations a
+  cycle. The same holds for main-TLB hits whose four requests of each cycle fall
+  on four different banks.
+
+``tpN_req_ready`` is a registered output. Two requests can be held behind it
+once it is high. When a main-TLB result, walk result or ABORTED or BUS_ERROR
+response is waiting for the output register, ``tpN_req_ready`` goes to 0 and
+stays 0 until the requests already accepted have left the lookup stage and that
+waiting response has been loaded. This keeps the response queue draining when
+the port offers hits continuously with any pattern of ``tpN_rsp_ready``.
+
+Addresses and page tables
+-------------------------
+
+The virtual address is 48 bits and the physical address 40. A node is 64 bytes,
+so the block translates ``VA[47:6]`` and passes ``VA[11:6]`` (or more, for a large
+page) through unchanged. The page number is ``VPN = VA[47:12]``.
+
+Each of the 16 contexts has its own table base, the physical page number
+``PA[39:12]`` of a level-0 table. Tables have 512 descriptors of 8 bytes. The walk
+indexes level 0 with ``VA[47:39]``, level 1 with ``VA[38:30]``, level 2 with
+``VA[29:21]`` and level 3 with ``VA[20:12]``. A descriptor's address is the
+table's base ``PA[39:12]`` followed by the 9-bit index and three zero bits.
+
+.. list-table:: Descriptor bits
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 0
+     - P
+     - present
+   * - 1
+     - T
+     - 1: points to a next-level table; 0: leaf (maps a page)
+   * - 2
+     - R
+     - readable (leaf only)
+   * - 3
+     - X
+     - executable, stored with the entry and not used for node fetches
+   * - 39:12
+     - OA
+     - next table's ``PA[39:12]``, or the page's ``PA[39:12]`` (for a 2 MiB page
+       bits 20:12 are ignored, for a 1 GiB page bits 29:12)
+   * - others
+     -
+     - ignored
+
+A leaf at level 1 maps 1 GiB, at level 2 2 MiB, at level 3 4 KiB. The walk ends
+with a fault, and the request is parked, in these cases:
+
+.. list-table:: Fault causes
+   :header-rows: 1
+
+   * - Code
+     - Cause
+     - Condition
+   * - 0
+     - NOT_PRESENT
+     - P is 0 at any level
+   * - 1
+     - NOT_READABLE
+     - a leaf with R 0
+   * - 2
+     - TABLE_AT_L3
+     - T is 1 at level 3
+   * - 3
+     - LEAF_AT_L0
+     - T is 0 at level 0
+
+Reads to L2 (AXI4)
+------------------
+
+The block is an AXI4 read master with one outstanding read for each walker and at
+most eight in all. Each read is one 8-byte beat of one descriptor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``axi_arvalid``, ``axi_arready``
+     - out, in
+     - address handshake
+   * - ``axi_arid[2:0]``
+     - out
+     - walker number
+   * - ``axi_araddr[39:0]``
+     - out
+     - descriptor address, 8-byte aligned
+   * - ``axi_rvalid``, ``axi_rready``
+     - in, out
+     - data handshake; ``axi_rready`` is 1 whenever the core is out of reset
+   * - ``axi_rid[2:0]``
+     - in
+     - walker number
+   * - ``axi_rdata[63:0]``
+     - in
+     - descriptor
+   * - ``axi_rresp[1:0]``
+     - in
+     - OKAY (0) or EXOKAY (1) give the descriptor; SLVERR (2) or DECERR (3)
+       end the walk with BUS_ERROR
+
+The signals that AXI4 has and the block does not drive are tied by the
+integration: ARLEN 0, ARSIZE 3 (8 bytes), ARBURST INCR, ARCACHE 0, ARPROT 0,
+ARLOCK 0, ARQOS 0; RLAST is not read. Read data may return in any order between
+IDs. A walk that ends with BUS_ERROR fills nothing and parks nothing: each of its
+requests is answered with BUS_ERROR.
+
+Fault record
+------------
+
+A walk that ends in a fault sends one 64-bit record over ``flt_valid``,
+``flt_ready`` and ``flt_data[63:0]`` and parks each of its requests in the replay
+queue. A request that later misses on a page that is still not resident walks
+again and sends another record, so software can receive several records for one
+page.
+
+.. list-table:: Fault record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 35:0
+     - VPN of the request that started the walk (``VA[47:12]``)
+   * - 39:36
+     - context
+   * - 41:40
+     - cause (table above)
+   * - 43:42
+     - level at which the walk stopped (0 to 3)
+   * - 45:44
+     - port of the request that started the walk
+   * - 63:46
+     - 0
+
+While ``flt_ready`` is 0, records wait inside their walkers, which stay busy.
+
+Replay queue
+~~~~~~~~~~~~
+
+The queue holds 64 parked requests (port, context, ray ID and ``VA[47:6]``).
+Each request of a faulted walk is parked in a free slot. When no slot is free the
+walk's walker waits with its requests, holding no translation, until a resume or
+abort frees slots.
+
+``RESUME(ctx, VPN)`` removes every parked request with that context and VPN and
+sends each as a new miss to the walkers, where it walks again. ``ABORT(ctx, VPN)``
+removes them and answers each with status ABORTED. Both read every slot, so they
+take about 70 cycles of ``clk``. A request that is parked after such a command
+has passed its slot (for example the result of a walk of the same page that was
+in flight when software made the page resident) stays parked and is announced by
+its own fault record, so software sees the page again.
+
+Resumed requests and new misses to the same page may walk at the same time; the
+order in which they are answered is free.
+
+Main TLB and micro-TLBs
+-----------------------
+
+A request that misses its port's micro-TLB goes to main-TLB bank ``VPN[1:0]``,
+set ``VPN[8:2]``. A main-TLB hit answers the request and fills the port's
+micro-TLB. A main-TLB miss goes to the walkers; misses with the same context and
+VPN that meet while a walk is in flight join that walk and are answered by it.
+A successful walk fills the main TLB at the 4 KiB index that missed, with the
+page's size, and the micro-TLB of each port whose request it answers. Copies of
+one large page can therefore stand in several sets and several micro-TLBs.
+
+Which entry a fill replaces is free. A fill never removes an entry of another
+set. The translation returned is always that of a current entry or of a walk;
+hit or miss is not visible at the ports except in latency.
+
+The walk cache holds level-1 and level-2 table descriptors, tagged by context
+and by ``VA[47:30]`` or ``VA[47:21]``, so that a walk which hits a level-2 table
+descriptor reads only the level-3 descriptor.
+
+Invalidation
+~~~~~~~~~~~~
+
+An invalidation removes every matching entry from the four micro-TLBs, the four
+banks and the walk cache:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Removes
+   * - INV_ALL
+     - every entry
+   * - INV_CTX(ctx)
+     - every entry of that context
+   * - INV_PAGE(ctx, VPN)
+     - every TLB entry of that context whose page contains VPN, under the entry's
+       own size, and every walk-cache entry of that context on the path of VPN
+
+When the command starts, main-TLB lookups and walk starts are held. Lookups and
+walks already in flight finish and answer their requests, but fill nothing.
+Walks that have faulted and wait for a replay slot, and misses that wait for a
+walker, hold no translation and are not waited for. After the in-flight work has
+drained, every set of each bank (128) and of the walk cache (256) is read and
+its matching entries written invalid. The held lookups and walks then go on and
+the command is acknowledged. Every response whose walk or lookup started after
+the acknowledge uses only entries and descriptors from after the invalidation.
+
+Micro-TLB hits are not held: a micro-TLB is cleared on the first cycle of the
+command, and nothing refills it from work that started before.
+
+Pass-through bus
+----------------
+
+``nd_out[543:0]`` equals ``nd_in[543:0]`` two rising edges of ``clk`` earlier.
+The two stages have no reset and no enable.
+
+AHB-Lite registers
+------------------
+
+The slave answers 32-bit transfers; ``ahb_hsize`` is not checked and every
+transfer reads or writes the whole word. ``ahb_haddr[1:0]`` are ignored. Reads of
+unmapped addresses return 0 and writes to them are ignored, both with OKAY. A
+write that is refused gets the two-cycle ERROR response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - 0x000 + 4n (n 0 to 15)
+     - TBASE n
+     - RW
+     - [27:0] table base ``PA[39:12]`` of context n
+   * - 0x040
+     - CMD_VPN_LO
+     - RW
+     - [31:0] ``VPN[31:0]`` for the next command
+   * - 0x044
+     - CMD_VPN_HI
+     - RW
+     - [3:0] ``VPN[35:32]``
+   * - 0x048
+     - CMD
+     - W
+     - [2:0] operation, [11:8] context; writing starts the command
+   * - 0x04C
+     - STATUS
+     - R
+     - [0] BUSY, [1] CORE_RESET, [2] CMD_LOST (write 1 to clear)
+   * - 0x050
+     - FAULT_STATUS
+     - R
+     - [6:0] parked requests (0 to 64), [8] replay queue full, [31:16] fault
+       records sent since the core reset, modulo 65536
+
+Operations: 1 INV_ALL, 2 INV_CTX, 3 INV_PAGE, 4 RESUME, 5 ABORT; other codes
+are accepted and do nothing. A write to TBASE n is also carried to the core as a
+command and makes the block busy.
+
+A write to TBASE or CMD is refused with ERROR while BUSY is 1 or while
+CORE_RESET is 1. BUSY rises in the data phase of an accepted write and falls when
+the core has finished the command and the handshake has returned to idle. If
+the core domain is reset while a command is pending, the command is lost and
+CMD_LOST is set. CORE_RESET is 1 while the core domain is in reset as seen from
+``hclk``; FAULT_STATUS then reads 0. FAULT_STATUS follows the core with a delay
+of a few ``hclk`` cycles.
+
+Scan
+----
+
+In shift (``scan_en`` 1) every register is clocked by the scan clock of its
+shift-clock group, the SRAM chip enables are held off, and each of the 24 chains
+shifts from ``scan_in[i]`` to ``scan_out[i]``. The chain order and the group of
+each register are given by the scan group map of the layout.

@@ -1,0 +1,5 @@
+[limits]
+ir_drop_pct = 3.0
+
+[power]
+mode = "shift"
