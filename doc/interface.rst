@@ -79,7 +79,10 @@ A fabric reset clears the AHB-Lite slave, the fabric copies of the table bases
 (they read 0 afterwards), and the status flags. A command already handed to the
 core runs to completion there; the fabric reports the block busy until the core
 has finished it, so the first command written after a fabric reset never
-overlaps an old one. Traffic on the traversal, AXI4 and fault ports continues
+overlaps an old one. A command that the fabric reset withdraws before the core
+has taken it is lost without CMD_LOST. Software must therefore repeat every
+command whose completion it did not see, in particular a RESUME or ABORT, or the
+requests parked for that page are never answered. Traffic on the traversal, AXI4 and fault ports continues
 undisturbed through a fabric reset.
 
 ``ahb_hreadyout`` is 1 while ``hresetn`` is low, as AHB-Lite requires. A
@@ -306,11 +309,12 @@ requests is answered with BUS_ERROR.
 Fault record
 ------------
 
-A walk that ends in a fault sends one 64-bit record over ``flt_valid``,
-``flt_ready`` and ``flt_data[63:0]`` and parks each of its requests in the replay
-queue. A request that later misses on a page that is still not resident walks
-again and sends another record, so software can receive several records for one
-page.
+A walk that ends in a fault parks each of its requests in the replay queue and
+then sends one 64-bit record over ``flt_valid``, ``flt_ready`` and
+``flt_data[63:0]``. Every parked request is therefore covered by a record sent
+after it was parked. A request that later misses on a page that is still not
+resident walks again and sends another record, so software can receive several
+records for one page. A miss never joins a walk that has already faulted.
 
 .. list-table:: Fault record
    :header-rows: 1
@@ -336,9 +340,12 @@ Replay queue
 ~~~~~~~~~~~~
 
 The queue holds 64 parked requests (port, context, ray ID and ``VA[47:6]``).
-Each request of a faulted walk is parked in a free slot. When no slot is free the
-walk's walker waits with its requests, holding no translation, until a resume or
-abort frees slots.
+Each request of a faulted walk is parked in a free slot. The walk unit reserves
+a slot for every request that is walking, waiting to park or resumed, so a
+faulted walk always finds its slots. A new miss starts a walk only while a slot
+is left to reserve for it; otherwise it waits, holding no translation, until a
+resume or abort frees slots. A resumed request keeps the slot it leaves and
+starts its walk ahead of new misses, so a resume or abort always finishes.
 
 ``RESUME(ctx, VPN)`` removes every parked request with that context and VPN and
 sends each as a new miss to the walkers, where it walks again. ``ABORT(ctx, VPN)``
@@ -367,7 +374,7 @@ set. The translation returned is always that of a current entry or of a walk;
 hit or miss is not visible at the ports except in latency.
 
 The walk cache holds level-1 and level-2 table descriptors, tagged by context
-and by ``VA[47:30]`` or ``VA[47:21]``, so that a walk which hits a level-2 table
+and by ``VA[47:30]`` or ``VA[47:21]``, one macro for each level, so that a walk which hits a level-2 table
 descriptor reads only the level-3 descriptor.
 
 Invalidation

@@ -1,0 +1,166 @@
+Sandpiper-TLB design review
+===========================
+
+The plan was reviewed twice against the requirements by working concrete cases
+through it, and every finding below (R from the first review, S from the second)
+was fixed in *Sandpiper-TLB plan*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A ready input is registered like data. With ``axi_arready`` at 0, 1, 1
+       the block sees the first 1 an edge late and sends the read address
+       twice, so walker 3 gets two beats and takes the second as its next
+       descriptor. The same happens on ``tpN_rsp_ready``, ``flt_ready`` and
+       zero-wait AHB reads.
+     - serious
+     - Ready inputs drive the load enable of the output register they release
+       in the same cycle, and ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready``
+       drive the next ``ahb_hreadyout``. The ready paths have 522, 382 and
+       1,175 ps. A two-entry buffer sits behind the registered
+       ``tpN_req_ready``.
+     - ``+test=random`` with random ready patterns on every channel and a
+       scoreboard that fails on a lost or repeated transfer. Port budgets in
+       the timing sign-off.
+   * - R2
+     - A port hits every cycle after one earlier miss. The main-TLB return
+       never gets the output register, or a hit takes two cycles, and a walk
+       result can starve behind bank returns.
+     - serious
+     - Hits have priority. Each port has a response queue that back-pressures
+       the return path, and ``tpN_req_ready`` is held low while a response
+       waits. One collision costs two edges (E8).
+     - ``+test=random``, ``+test=utlb_hit_latency``,
+       ``+test=mtlb_hit_latency``
+   * - R3
+     - Page P is invalidated while a lookup of P is past its SRAM read. The
+       lookup refills the micro-TLB of port 0 with the old PPN two cycles
+       later, and later requests hit the stale entry.
+     - serious
+     - Every invalidation reaches the micro-TLBs, the banks and the walk cache.
+       Lookups and walks in flight answer their requests but fill nothing, and
+       the acknowledge waits until they have drained.
+     - Pipeline model (``make model``). ``+test=invalidate`` remaps a page
+       under traffic and fails on the old PA after the acknowledge.
+   * - R4
+     - A 2 MiB page touched at 0x4000_0000 and 0x4000_5000 stands in bank 0
+       set 0 and bank 1 set 1. An invalidation by page that probes one index
+       leaves the other.
+     - serious
+     - Invalidation by page sweeps every set of every bank and of the walk
+       cache under each entry's own size, with lookups held.
+     - ``+test=invalidate`` with 2 MiB and 1 GiB pages touched at several
+       offsets from several ports
+   * - R5
+     - A delay cell is about twice as fast at FF as at SS, so groups staggered
+       250 ps at SS arrive about 0, 125, 250 and 375 ps apart at FF.
+     - serious
+     - Each step is a tapped chain selected by the static ``scan_trim[1:0]``
+       (3 cells at SS, 6 at FF), held per corner in the shift SDC. Every step
+       is 250 ps within 10% at SS and FF.
+     - Stagger measurement on the routed layout at SS and FF, failing outside
+       225 to 275 ps a step
+   * - R6
+     - Functional paths between groups are timed for hold in shift. A
+       pass-through bit with stages in groups 0 and 3 needs most of its
+       functional period as hold delay and cannot close at FF.
+     - serious
+     - Hold is not checked between group clocks in shift, with a comment on
+       each exception, and setup stays timed. No chain crosses groups, and
+       every such path ends on a D pin that ``scan_en`` deselects or on a
+       disabled SRAM input.
+     - Shift-mode timing sign-off at SS and FF. Scan shift simulation through
+       every chain.
+   * - R7
+     - ``tp0_req_ready`` is still 1 on the edge where the synchronous reset
+       clears the pipeline, so a request is accepted and lost. After
+       ``hresetn`` an AHB write completes OKAY before the registers leave
+       reset. The fabric cannot see a core reset.
+     - serious
+     - Ready and valid registers are cleared one stage early. An early AHB
+       address phase is captured and its data phase extended until the logic
+       is out of reset. ``rst_n`` is synchronized into ``hclk``, and commands
+       written during a core reset get ERROR.
+     - ``+test=resets``
+   * - R8
+     - With six chains a group, a group at 26% gives 477 flops a chain and one
+       at 24% gives 440, a ratio of 1.084 against the 5% chain rule.
+     - serious
+     - Whole clusters move until the largest group is at most 1.04 times the
+       smallest, with fabric flops counted in group 0.
+     - Floorplan and scan check in CI on the placed design. Group populations
+       and chain lengths reported from the final netlist.
+   * - R9
+     - The outline was sized before ``UTLB_ENTRIES``. 216 x 108 um gives about
+       50% rather than 52%, and 16 entries would reach about 56%.
+     - moderate
+     - ``UTLB_ENTRIES`` is set from the trial synthesis and the outline from a
+       synthesis at that value, first estimate 212 x 106 um.
+     - Utilization check at the floorplan. Sizing synthesis in the run table.
+   * - R10
+     - Walk-cache macros at the west and east corners block M4 for about 220
+       pass-through bits, and the stage columns cannot stand at the edge there.
+     - moderate
+     - Macros stay 15 um from the west and east edges. The walk cache and the
+       replay queue stand near the middle of the south edge. Bits at a macro's
+       height run on M6.
+     - Floorplan check in CI (pin sides and layers, keep-outs). Global-route
+       congestion map of the bus.
+   * - R11
+     - A leaf that is not readable, or a table descriptor at level 3, has no
+       outcome, and a parked request would fault again forever.
+     - moderate
+     - Both are faults with their own cause code, parked, and resumed or
+       aborted by software.
+     - ``+test=faults``
+   * - R12
+     - Setup was signed off at SS only, while hold and setup are required in
+       both modes at both corners.
+     - moderate
+     - Setup and hold in ``func`` and ``shift`` at SS and FF.
+     - Full sign-off of the func and shift variants
+   * - S1
+     - The main-TLB and walk-cache SRAMs keep their valid entries through a
+       core reset. A page remapped while ``rst_n`` is low still returns its
+       old PA afterwards.
+     - serious
+     - After every core reset the banks and the walk cache write every set
+       invalid (256 cycles), with ``tpN_req_ready`` held low and no walk
+       started.
+     - ``+test=resets`` remaps pages across a core reset and accesses them in
+       the first cycle that ``tpN_req_ready`` is 1.
+   * - S2
+     - The replay queue is full. A 65th faulting walk waits for a slot, an
+       invalidation waits for that walker, and the resume or abort that would
+       free a slot cannot be sent, so the block deadlocks.
+     - serious
+     - Invalidation does not wait for faulted walks or for misses that wait
+       for a walker, because they hold no translation.
+     - Message model (``make model``) with a full queue. ``+test=faults`` fills
+       the queue and invalidates before resuming.
+   * - S3
+     - The handshake registers are cleared from the first synchronizer stage.
+       When it is metastable they can resolve it differently, so on release
+       ``axi_rready`` can rise a cycle before the walkers leave reset.
+     - serious
+     - Three-flop synchronizers. Handshake registers are cleared from the
+       second stage and the rest of the domain from the third.
+     - ``+test=resets`` with releases in every cycle of a crossing and from a
+       random start state. Clock-domain crossing check at sign-off.
+   * - S4
+     - ``tpN_rsp_ready`` is 1 on alternate cycles while the port offers hits
+       every cycle. With a one-cycle drop of ``tpN_req_ready`` the buffered
+       hits refill the buffer and take every free cycle of the output
+       register, so a waiting main-TLB response never loads.
+     - serious
+     - ``tpN_req_ready`` is held low until the buffered requests have drained
+       and the waiting response has loaded.
+     - ``+test=random`` with ``tpN_rsp_ready`` on alternate cycles and
+       continuous hits. ``+test=utlb_hit_rate``.
