@@ -1,0 +1,692 @@
+const
+  REQUESTS: 2;
+  PAGES: 2;
+  WALKERS: 2;
+  SLOTS: 1;
+  CORE_RESETS: 1;
+  FABRIC_RESETS: 1;
+  REMAPS: 1;
+
+  -- earlier rules, each kept to reproduce its counterexample
+  WAIT_FOR_FAULTED_WALKS: false;
+  RECORD_BEFORE_PARKING: false;
+  SINGLE_SET_PROBE: false;
+  SHORT_FABRIC_RESET: false;
+
+type
+  request_id: scalarset(REQUESTS);
+  page_id: 0..PAGES-1;
+  walker_id: 0..WALKERS-1;
+  slot_id: 0..SLOTS-1;
+  version_t: 0..1;
+
+  status_t: enum { OK, ABORTED };
+  operation_t: enum { INV_PAGE, RESUME, ABORT };
+
+  request_state: enum { IDLE, PORT, BANK_RETURN, MISS, WALK, PARKED, RESPONSE, DONE, LOST };
+
+  request_t: record
+    state: request_state;
+    page: page_id;
+    walker: walker_id;
+    status: status_t;
+    version: version_t;
+    fill: boolean;
+  end;
+
+  walker_state: enum { FREE, WALKING, RESULT, FAULTED };
+
+  walker_t: record
+    state: walker_state;
+    page: page_id;
+    member: array[request_id] of boolean;
+    version: version_t;
+    stale: boolean;
+    filled: boolean;
+    recorded: boolean;
+    unrecorded: boolean;
+  end;
+
+  entry_t: record
+    valid: boolean;
+    version: version_t;
+    large: boolean;
+  end;
+
+  command_step: enum { IDLE_STEP, DRAIN, SWEEP, SCAN, FINISH };
+
+var
+  large: boolean;
+  resident: array[page_id] of boolean;
+  current: array[page_id] of version_t;
+  dirty: array[page_id] of boolean;
+  remaps: 0..REMAPS;
+
+  request: array[request_id] of request_t;
+  micro: array[page_id] of entry_t;
+  bank: array[page_id] of entry_t;
+  walker: array[walker_id] of walker_t;
+  slot: array[slot_id] of request_id;
+  hold: boolean;
+
+  fault_valid: boolean;
+  fault_page: page_id;
+  pending: array[page_id] of boolean;
+
+  fabric_req: boolean;
+  fabric_op: operation_t;
+  fabric_page: page_id;
+  fabric_in_reset: boolean;
+  fabric_resets: 0..FABRIC_RESETS;
+  ack_seen: boolean;
+  active_seen: boolean;
+  core_reset_seen: boolean;
+  cmd_lost: boolean;
+
+  core_in_reset: boolean;
+  core_resets: 0..CORE_RESETS;
+  req_seen: boolean;
+  core_active: boolean;
+  core_ack: boolean;
+  core_op: operation_t;
+  core_page: page_id;
+  step: command_step;
+  position: 0..PAGES;
+
+  software_waiting: boolean;
+  executed: 0..2;
+
+function mapping(p: page_id): page_id;
+begin
+  if large then
+    return 0;
+  endif;
+  return p;
+end;
+
+function fabric_busy(): boolean;
+begin
+  return fabric_req | ack_seen | active_seen;
+end;
+
+function walker_busy(w: walker_id): boolean;
+begin
+  if walker[w].state = WALKING | walker[w].state = RESULT then
+    return true;
+  endif;
+  return WAIT_FOR_FAULTED_WALKS & walker[w].state = FAULTED;
+end;
+
+function members(w: walker_id): boolean;
+begin
+  return exists r: request_id do walker[w].member[r] endexists;
+end;
+
+procedure check_current(m: page_id; v: version_t);
+begin
+  if !dirty[m] & v != current[m] then
+    error "old translation used after the invalidation was acknowledged";
+  endif;
+end;
+
+procedure set_return(r: request_id; s: status_t; v: version_t; f: boolean);
+begin
+  request[r].state := RESPONSE;
+  request[r].status := s;
+  request[r].version := v;
+  request[r].fill := f;
+  undefine request[r].walker;
+end;
+
+procedure free_walker(w: walker_id);
+begin
+  walker[w].state := FREE;
+  undefine walker[w].page;
+  undefine walker[w].version;
+  for r: request_id do
+    walker[w].member[r] := false;
+  endfor;
+  walker[w].stale := false;
+  walker[w].filled := false;
+  walker[w].recorded := false;
+  walker[w].unrecorded := false;
+end;
+
+procedure clear_core();
+begin
+  for r: request_id do
+    if request[r].state != IDLE & request[r].state != DONE then
+      undefine request[r];
+      request[r].state := LOST;
+    endif;
+  endfor;
+  for p: page_id do
+    micro[p].valid := false;
+    undefine micro[p].version;
+    undefine micro[p].large;
+    bank[p].valid := false;
+    undefine bank[p].version;
+    undefine bank[p].large;
+  endfor;
+  for w: walker_id do
+    free_walker(w);
+  endfor;
+  for s: slot_id do
+    undefine slot[s];
+  endfor;
+  fault_valid := false;
+  undefine fault_page;
+  hold := false;
+  core_active := false;
+  core_ack := false;
+  undefine core_op;
+  undefine core_page;
+  step := IDLE_STEP;
+  position := 0;
+end;
+
+-- initial page tables
+ruleset l: boolean; r0: boolean; r1: boolean do
+startstate "reset"
+  large := l;
+  resident[0] := r0;
+  resident[1] := r1;
+  if l then
+    undefine resident[1];
+  endif;
+  for p: page_id do
+    current[p] := 0;
+    dirty[p] := false;
+    pending[p] := false;
+  endfor;
+  remaps := REMAPS;
+  for r: request_id do
+    undefine request[r];
+    request[r].state := IDLE;
+  endfor;
+  undefine micro;
+  undefine bank;
+  undefine walker;
+  undefine slot;
+  undefine fault_page;
+  clear_core();
+  fabric_req := false;
+  undefine fabric_op;
+  undefine fabric_page;
+  fabric_in_reset := false;
+  fabric_resets := FABRIC_RESETS;
+  ack_seen := false;
+  active_seen := false;
+  core_reset_seen := false;
+  cmd_lost := false;
+  core_in_reset := false;
+  core_resets := CORE_RESETS;
+  req_seen := false;
+  software_waiting := false;
+  executed := 0;
+endstartstate;
+endruleset;
+
+-- traversal port and micro-TLB
+ruleset r: request_id; p: page_id do
+  rule "request accepted"
+    request[r].state = IDLE & !core_in_reset
+  ==>
+  begin
+    request[r].page := p;
+    if micro[mapping(p)].valid then
+      check_current(mapping(p), micro[mapping(p)].version);
+      set_return(r, OK, micro[mapping(p)].version, false);
+    else
+      request[r].state := PORT;
+    endif;
+  end;
+endruleset;
+
+ruleset r: request_id do
+  rule "main-TLB lookup"
+    request[r].state = PORT & !hold
+  ==>
+  var p: page_id;
+  begin
+    p := request[r].page;
+    if bank[p].valid then
+      check_current(mapping(p), bank[p].version);
+      request[r].state := BANK_RETURN;
+      request[r].version := bank[p].version;
+      request[r].status := OK;
+      request[r].fill := true;
+    else
+      request[r].state := MISS;
+    endif;
+  end;
+
+  rule "bank return reaches port"
+    request[r].state = BANK_RETURN
+  ==>
+  begin
+    request[r].state := RESPONSE;
+  end;
+
+  rule "response taken"
+    request[r].state = RESPONSE
+  ==>
+  var m: page_id;
+  begin
+    m := mapping(request[r].page);
+    if request[r].fill then
+      if request[r].status != OK then
+        error "fill from a response that carries no translation";
+      endif;
+      micro[m].valid := true;
+      micro[m].version := request[r].version;
+      micro[m].large := large;
+    endif;
+    undefine request[r];
+    request[r].state := DONE;
+  end;
+endruleset;
+
+-- walk unit
+ruleset r: request_id; w: walker_id do
+  rule "miss joins walk"
+    request[r].state = MISS & walker[w].state = WALKING & walker[w].page = request[r].page
+  ==>
+  begin
+    request[r].state := WALK;
+    request[r].walker := w;
+    walker[w].member[r] := true;
+  end;
+
+  rule "miss starts walk"
+    request[r].state = MISS & walker[w].state = FREE & !hold
+    & !exists v: walker_id do walker[v].state = WALKING & walker[v].page = request[r].page endexists
+  ==>
+  begin
+    request[r].state := WALK;
+    request[r].walker := w;
+    walker[w].state := WALKING;
+    walker[w].page := request[r].page;
+    walker[w].member[r] := true;
+    walker[w].stale := false;
+  end;
+
+  rule "walk result returned"
+    walker[w].state = RESULT & walker[w].member[r]
+  ==>
+  begin
+    if request[r].state != WALK | request[r].walker != w then
+      error "walk result for a request that is not waiting on this walk";
+    endif;
+    set_return(r, OK, walker[w].version, !walker[w].stale);
+    walker[w].member[r] := false;
+  end;
+
+endruleset;
+
+ruleset r: request_id; w: walker_id; s: slot_id do
+  rule "request parked"
+    walker[w].state = FAULTED & walker[w].member[r] & isundefined(slot[s])
+    & (RECORD_BEFORE_PARKING -> walker[w].recorded)
+  ==>
+  begin
+    if request[r].state != WALK | request[r].walker != w then
+      error "park for a request that is not waiting on this walk";
+    endif;
+    slot[s] := r;
+    walker[w].unrecorded := true;
+    undefine request[r].walker;
+    request[r].state := PARKED;
+    walker[w].member[r] := false;
+  end;
+endruleset;
+
+ruleset w: walker_id do
+  rule "descriptor read"
+    walker[w].state = WALKING
+  ==>
+  var m: page_id;
+  begin
+    m := mapping(walker[w].page);
+    if resident[m] then
+      walker[w].state := RESULT;
+      walker[w].version := current[m];
+      walker[w].filled := false;
+    else
+      walker[w].state := FAULTED;
+      walker[w].recorded := false;
+      walker[w].unrecorded := false;
+    endif;
+  end;
+
+  rule "main-TLB fill"
+    walker[w].state = RESULT & !walker[w].filled
+  ==>
+  var p: page_id;
+  begin
+    p := walker[w].page;
+    if !walker[w].stale then
+      bank[p].valid := true;
+      bank[p].version := walker[w].version;
+      bank[p].large := large;
+    endif;
+    walker[w].filled := true;
+  end;
+
+  rule "walker done"
+    walker[w].state = RESULT & walker[w].filled & !members(w)
+  ==>
+  begin
+    free_walker(w);
+  end;
+
+  -- A record goes out after each run of parks, once the walk has no request left or no
+  -- slot is free, so that every parked request is announced by a record sent after it.
+  rule "fault record sent"
+    walker[w].state = FAULTED & !fault_valid
+    & (RECORD_BEFORE_PARKING -> !walker[w].recorded)
+    & (!RECORD_BEFORE_PARKING -> walker[w].unrecorded
+       & (!members(w) | !exists s: slot_id do isundefined(slot[s]) endexists))
+  ==>
+  begin
+    fault_valid := true;
+    fault_page := walker[w].page;
+    walker[w].recorded := true;
+    walker[w].unrecorded := false;
+  end;
+
+  rule "faulted walker done"
+    walker[w].state = FAULTED & !members(w) & walker[w].recorded
+    & (RECORD_BEFORE_PARKING | !walker[w].unrecorded)
+  ==>
+  begin
+    free_walker(w);
+  end;
+endruleset;
+
+-- software
+rule "fault record taken"
+  fault_valid
+==>
+begin
+  pending[fault_page] := true;
+  fault_valid := false;
+  undefine fault_page;
+end;
+
+ruleset m: page_id do
+  rule "page made resident"
+    (m = 0 | !large) & !resident[m]
+  ==>
+  begin
+    resident[m] := true;
+  end;
+
+  rule "page remapped"
+    (m = 0 | !large) & resident[m] & remaps > 0
+  ==>
+  begin
+    current[m] := 1 - current[m];
+    dirty[m] := true;
+    remaps := remaps - 1;
+  end;
+endruleset;
+
+ruleset p: page_id; o: operation_t do
+  rule "command written"
+    !software_waiting & !fabric_busy() & !core_reset_seen & !fabric_in_reset
+    & (o = INV_PAGE -> dirty[mapping(p)])
+    & (o != INV_PAGE -> pending[p])
+  ==>
+  begin
+    if core_active | core_ack | (req_seen & !core_in_reset) then
+      error "new command overlaps the previous one";
+    endif;
+    if o != INV_PAGE then
+      pending[p] := false;
+    endif;
+    fabric_req := true;
+    fabric_op := o;
+    fabric_page := p;
+    software_waiting := true;
+    executed := 0;
+  end;
+endruleset;
+
+rule "command finished at fabric"
+  software_waiting & !fabric_busy()
+==>
+begin
+  if cmd_lost then
+    cmd_lost := false;
+  elsif executed != 1 then
+    error "command neither executed once nor reported lost";
+  endif;
+  software_waiting := false;
+end;
+
+-- command crossing
+rule "core samples req"
+  req_seen != fabric_req
+==>
+begin
+  req_seen := fabric_req;
+end;
+
+rule "fabric samples ack"
+  ack_seen != core_ack
+==>
+begin
+  ack_seen := core_ack;
+end;
+
+rule "fabric samples active"
+  active_seen != core_active
+==>
+begin
+  active_seen := core_active;
+end;
+
+rule "fabric samples core reset"
+  core_reset_seen != core_in_reset
+==>
+begin
+  core_reset_seen := core_in_reset;
+  if core_in_reset & fabric_busy() then
+    cmd_lost := true;
+    fabric_req := false;
+  endif;
+end;
+
+rule "req withdrawn after ack"
+  fabric_req & ack_seen & !fabric_in_reset
+==>
+begin
+  fabric_req := false;
+end;
+
+rule "command starts"
+  !core_in_reset & req_seen & !core_active & !core_ack
+==>
+begin
+  core_active := true;
+  core_op := fabric_op;
+  core_page := fabric_page;
+  position := 0;
+  if fabric_op = INV_PAGE then
+    micro[mapping(fabric_page)].valid := false;
+    undefine micro[mapping(fabric_page)].version;
+    undefine micro[mapping(fabric_page)].large;
+    for r: request_id do
+      if request[r].state = RESPONSE | request[r].state = BANK_RETURN then
+        request[r].fill := false;
+      endif;
+    endfor;
+    for w: walker_id do
+      if walker[w].state != FREE then
+        walker[w].stale := true;
+      endif;
+    endfor;
+    hold := true;
+    step := DRAIN;
+  else
+    step := SCAN;
+  endif;
+end;
+
+rule "in-flight work drained"
+  step = DRAIN
+  & !exists r: request_id do request[r].state = BANK_RETURN endexists
+  & !exists w: walker_id do walker_busy(w) endexists
+==>
+begin
+  step := SWEEP;
+end;
+
+rule "sweep set"
+  step = SWEEP & position < PAGES
+==>
+var s: page_id;
+begin
+  s := position;
+  if bank[s].valid then
+    if (s = core_page) | (bank[s].large & !SINGLE_SET_PROBE) then
+      bank[s].valid := false;
+      undefine bank[s].version;
+      undefine bank[s].large;
+    endif;
+  endif;
+  position := position + 1;
+  if position = PAGES then
+    hold := false;
+    dirty[mapping(core_page)] := false;
+    step := FINISH;
+  endif;
+end;
+
+rule "scan slot"
+  step = SCAN & position < SLOTS
+==>
+var s: slot_id; r: request_id;
+begin
+  s := position;
+  if !isundefined(slot[s]) then
+    r := slot[s];
+    if request[r].state != PARKED then
+      error "slot holds a request that is not parked";
+    endif;
+    if request[r].page = core_page then
+      undefine slot[s];
+      if core_op = RESUME then
+        request[r].state := MISS;
+      else
+        set_return(r, ABORTED, 0, false);
+        undefine request[r].version;
+      endif;
+    endif;
+  endif;
+  position := position + 1;
+  if position = SLOTS then
+    step := FINISH;
+  endif;
+end;
+
+rule "command acknowledged"
+  step = FINISH & !core_ack
+==>
+begin
+  core_ack := true;
+  executed := executed + 1;
+end;
+
+rule "ack withdrawn"
+  core_ack & !req_seen
+==>
+begin
+  core_ack := false;
+  core_active := false;
+  undefine core_op;
+  undefine core_page;
+  step := IDLE_STEP;
+  position := 0;
+end;
+
+-- resets
+rule "core reset"
+  !core_in_reset & core_resets > 0
+==>
+begin
+  clear_core();
+  core_in_reset := true;
+  core_resets := core_resets - 1;
+end;
+
+-- The core stays in reset until the fabric has withdrawn the pending command and the core
+-- has seen it withdrawn, which the minimum reset length guarantees.
+rule "core reset released"
+  core_in_reset & core_reset_seen & !fabric_req & !req_seen
+==>
+begin
+  core_in_reset := false;
+end;
+
+-- Software repeats a resume or abort whose completion it did not see, because the
+-- command may have been withdrawn before the core took it.
+rule "fabric reset"
+  !fabric_in_reset & fabric_resets > 0
+==>
+begin
+  if software_waiting & fabric_op != INV_PAGE then
+    pending[fabric_page] := true;
+  endif;
+  fabric_req := false;
+  cmd_lost := false;
+  software_waiting := false;
+  executed := 0;
+  fabric_in_reset := true;
+  fabric_resets := fabric_resets - 1;
+end;
+
+rule "fabric reset released"
+  fabric_in_reset
+  & (SHORT_FABRIC_RESET | (req_seen = fabric_req & ack_seen = core_ack & active_seen = core_active))
+==>
+begin
+  fabric_in_reset := false;
+end;
+
+-- properties
+invariant "no old translation cached after acknowledge"
+  forall p: page_id do
+    (!dirty[mapping(p)] & micro[mapping(p)].valid -> micro[mapping(p)].version = current[mapping(p)])
+    & (!dirty[mapping(p)] & bank[p].valid -> bank[p].version = current[mapping(p)])
+  endforall
+  & forall r: request_id do
+    (request[r].state = RESPONSE | request[r].state = BANK_RETURN) & request[r].fill
+    & !dirty[mapping(request[r].page)]
+    -> request[r].version = current[mapping(request[r].page)]
+  endforall
+  & forall w: walker_id do
+    walker[w].state = RESULT & !walker[w].stale & !dirty[mapping(walker[w].page)]
+    -> walker[w].version = current[mapping(walker[w].page)]
+  endforall;
+
+invariant "request owned by exactly one place"
+  forall r: request_id do
+    ((request[r].state = WALK)
+      = (exists w: walker_id do walker[w].state != FREE & walker[w].member[r] endexists))
+    & ((request[r].state = PARKED)
+      = (exists s: slot_id do !isundefined(slot[s]) & slot[s] = r endexists))
+  endforall
+  & forall s: slot_id do
+    forall t: slot_id do
+      s != t & !isundefined(slot[s]) & !isundefined(slot[t]) -> slot[s] != slot[t]
+    endforall
+  endforall;
+
+invariant "hold only during an invalidation"
+  hold -> (step = DRAIN | step = SWEEP);
+
+liveness "every request answered and every command finished"
+  !software_waiting
+  & forall r: request_id do request[r].state = DONE | request[r].state = LOST endforall;

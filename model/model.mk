@@ -1,0 +1,55 @@
+RUMUR ?= rumur
+MODEL_CC ?= gcc
+MODEL_CFLAGS ?= -O2 -mcx16
+MODEL_THREADS ?= 2
+MODEL_TIMEOUT ?= 300
+MODEL_BUILD ?= build/model
+
+MODEL_SMALL := -e 's/^  WALKERS: 2;/  WALKERS: 1;/'
+MODEL_NO_CORE_RESET := -e 's/^  CORE_RESETS: 1;/  CORE_RESETS: 0;/'
+MODEL_NO_FABRIC_RESET := -e 's/^  FABRIC_RESETS: 1;/  FABRIC_RESETS: 0;/'
+MODEL_NO_RESET := $(MODEL_NO_CORE_RESET) $(MODEL_NO_FABRIC_RESET)
+model_old_rule = -e 's/^  $(1): false;/  $(1): true;/'
+
+# name, source model, settings, text the run must print
+define model_run
+$(MODEL_BUILD)/$(1).m: model/$(2).m model/model.mk
+	mkdir -p $(MODEL_BUILD)
+	sed -e '' $(3) $$< > $$@
+
+$(MODEL_BUILD)/$(1): $(MODEL_BUILD)/$(1).m
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --output $$@.c $$<
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $$@ $$@.c -lpthread
+
+$(MODEL_BUILD)/$(1).log: $(MODEL_BUILD)/$(1)
+	rm -f $$@
+	status=0; timeout $(MODEL_TIMEOUT) $$< > $$@.run 2>&1 || status=$$$$?; \
+	if [ $$$$status -eq 124 ]; then echo "$(1): time-out after $(MODEL_TIMEOUT) s"; exit 1; fi; \
+	if ! grep -qF '$(4)' $$@.run; then echo "$(1): expected '$(4)'"; tail -20 $$@.run; exit 1; fi
+	mv $$@.run $$@
+	grep -E 'states, .* rules fired' $$@ | sed 's/^/$(1): /'
+
+MODEL_LOGS += $(MODEL_BUILD)/$(1).log
+endef
+
+# current rules
+$(eval $(call model_run,messages,messages,$(MODEL_NO_RESET),No error found))
+$(eval $(call model_run,messages_core_reset,messages,$(MODEL_SMALL) $(MODEL_NO_FABRIC_RESET),No error found))
+$(eval $(call model_run,messages_fabric_reset,messages,$(MODEL_SMALL) $(MODEL_NO_CORE_RESET),No error found))
+$(eval $(call model_run,pipeline,pipeline,,No error found))
+
+# earlier rules must still fail
+$(eval $(call model_run,messages_wait_faulted,messages,$(MODEL_SMALL) $(MODEL_NO_RESET) $(call model_old_rule,WAIT_FOR_FAULTED_WALKS),liveness property "every request answered and every command finished" violated))
+$(eval $(call model_run,messages_record_first,messages,$(MODEL_SMALL) $(MODEL_NO_RESET) $(call model_old_rule,RECORD_BEFORE_PARKING),liveness property "every request answered and every command finished" violated))
+$(eval $(call model_run,messages_single_probe,messages,$(MODEL_SMALL) $(MODEL_NO_RESET) $(call model_old_rule,SINGLE_SET_PROBE),invariant "no old translation cached after acknowledge" failed))
+$(eval $(call model_run,messages_short_reset,messages,$(MODEL_SMALL) $(MODEL_NO_CORE_RESET) $(call model_old_rule,SHORT_FABRIC_RESET),new command overlaps the previous one))
+$(eval $(call model_run,pipeline_ready_drop,pipeline,$(call model_old_rule,ONE_CYCLE_READY_DROP),invariant "waiting return overtaken by a bounded number of hits" failed))
+$(eval $(call model_run,pipeline_blocked_miss,pipeline,$(call model_old_rule,WAIT_BEHIND_BLOCKED_MISS),liveness property "every request answered" violated))
+
+# one run at a time, to keep to the thread limit
+.PHONY: model model-runs
+model:
+	rm -f $(MODEL_LOGS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j1 model-runs
+
+model-runs: $(MODEL_LOGS)
