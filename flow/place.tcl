@@ -1,0 +1,39 @@
+source flow/settings.tcl
+source flow/setup.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# global placement
+global_placement -timing_driven -density $place_density
+
+# electrical repair
+# scan_en reaches every flop but is held at 0 by case analysis, which would leave its net unbuffered.
+# Its case is lifted for the repair so that it gets a buffer tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+# detailed placement
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# timing
+report_checks -corner $setup_corner -path_delay max -format full_clock_expanded -fields {slew cap fanout}
+report_checks -corner $hold_corner -path_delay min -format full_clock_expanded
+set scene [sta::find_scene $setup_corner]
+puts [format "setup at %s: worst slack %.1f ps, total negative slack %.1f ps" $setup_corner \
+    [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]]
+report_worst_slack -min -digits 1
+report_design_area
+
+# routing estimate
+global_route -allow_congestion -verbose -congestion_report_file $::env(FLOW_OUT).congestion.rpt
+
+# gate checks
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+
+write_db $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def

@@ -1,0 +1,67 @@
+set design_top sandpiper_tlb
+set platform $::env(PLATFORM_DIR)
+
+# setup
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap tag {L R SL} {string cat $platform/lef/asap7sc7p5t_28_ $tag _1x_220121a.lef}]
+set macro_cells {fakeram7_128x64 fakeram_256x64 fakeregfile_64x64}
+set vt_flavours {LVT RVT SLVT}
+set library_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+set corner_tags {ss SS ff FF}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
+set clock_wire_layer M5
+
+# floorplan
+set target_utilization 0.52
+set utilization_tolerance 0.01
+set die_aspect 2.0
+set core_margin 1.08
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set edge_keepout 15.0
+set macro_halo 1.08
+set bank_row_bottom 0.50
+set walk_cache_channel 10.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable_port scan_en
+set group_root_regexp {^u_root_(\d)\.}
+set fabric_root_pattern u_fabric_root.*
+
+# pass-through stage columns
+set passthru_pattern *u_passthru*
+set bus_width 544
+set stage_column_density 0.60
+
+# pins
+set north_layers {M5 M7}
+set south_layers {M5 M7}
+set side_layers {M4 M6}
+set over_macro_layer M6
+set pin_corner_margin 4.0
+set south_clock_gap 6.0
+set south_pin_pitch 0.4
+
+# power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.312 pitch 10.8 offset 2.7}
+set strap_m6 {width 0.288 spacing 0.384 pitch 10.8 offset 2.7}
+set strap_m7 {width 0.544 spacing 0.544 pitch 10.8 offset 5.4}
+set strap_m8 {width 1.6 spacing 4.65 pitch 12.5 offset 2.0}
+set strap_m9 {width 1.6 spacing 4.65 pitch 12.5 offset 2.0}
+set macro_strap_m5 {width 0.12 spacing 0.312 pitch 2.16 offset 0.54}
+set sram_grid_halo 0.5
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.078
+set cut_pitch_m8_m9 0.114
+set bump_pitch 50.0
+set bump_footprint 16.0
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set setup_corner ss
+set hold_corner ff

@@ -1,0 +1,2 @@
+set signal_layers M2-M9
+set target_utilization 0.60
