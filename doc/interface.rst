@@ -361,7 +361,8 @@ order in which they are answered is free.
 Main TLB and micro-TLBs
 -----------------------
 
-A request that misses its port's micro-TLB goes to main-TLB bank ``VPN[1:0]``,
+Each port's micro-TLB is fully associative and holds 14 entries. A request
+that misses its port's micro-TLB goes to main-TLB bank ``VPN[1:0]``,
 set ``VPN[8:2]``. A main-TLB hit answers the request and fills the port's
 micro-TLB. A main-TLB miss goes to the walkers; misses with the same context and
 VPN that meet while a walk is in flight join that walk and are answered by it.

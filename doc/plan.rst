@@ -27,8 +27,8 @@ Parameters
      - Value
      - Set by
    * - ``UTLB_ENTRIES``
-     - 8 (provisional)
-     - trial synthesis, not yet run
+     - 14
+     - trial synthesis (run trial_utlb_entries)
    * - Ports, banks, walkers
      - 4, 4, 8
      - requirements
@@ -37,10 +37,12 @@ Parameters
      - macro depths
 
 ``UTLB_ENTRIES`` is set from the trial synthesis within the accepted range of 4
-to 16, and until that synthesis is recorded in the run table the default of 8
-stands as a provisional value. It is the parameter that moves area most. Each
-entry holds a valid bit and a 72-bit translation in every port, so one entry
-costs 4 x 73 = 292 flops, and 8 entries cost 2,336.
+to 16. It is the parameter that moves area most. Each entry holds a valid bit
+and a 72-bit translation in every port, so one entry costs 4 x 73 = 292 flops.
+The trial synthesis (run trial_utlb_entries) gave 43,884 cells after scan
+insertion at 8 entries and 52,207 at 16, about 1,040 cells an entry. Linear
+interpolation puts 14 entries at about 50,100 cells, the nearest to the planned
+50,000, so the default is 14.
 
 Units
 -----

@@ -1,7 +1,7 @@
 module sandpiper_tlb
   import tlb_pkg::*;
 #(
-  parameter int UTLB_ENTRIES = 8
+  parameter int UTLB_ENTRIES = 14
 ) (
   input logic clk,
   input logic rst_n,
@@ -241,6 +241,7 @@ module sandpiper_tlb
 
   logic cmd_req;
   logic [2:0] cmd_op;
+  logic cmd_set_base;
   logic [3:0] cmd_ctx;
   logic [35:0] cmd_vpn;
   logic [27:0] cmd_base;
@@ -588,6 +589,7 @@ module sandpiper_tlb
     .scan_en(scan_en),
     .cmd_req(cmd_req),
     .cmd_op(cmd_op),
+    .cmd_set_base(cmd_set_base),
     .cmd_ctx(cmd_ctx),
     .cmd_vpn(cmd_vpn),
     .cmd_base(cmd_base),
@@ -635,6 +637,7 @@ module sandpiper_tlb
     .ahb_hrdata(ahb_hrdata),
     .cmd_req(cmd_req),
     .cmd_op(cmd_op),
+    .cmd_set_base(cmd_set_base),
     .cmd_ctx(cmd_ctx),
     .cmd_vpn(cmd_vpn),
     .cmd_base(cmd_base),

@@ -281,8 +281,10 @@ module tlb_bank
     end
   end
 
-  // a miss held for the walk unit holds no translation, so it does not keep an invalidation waiting.
-  assign busy = head_valid | skid_valid | (lookup_valid & ~lookup_miss_held) | ret_valid;
+  // only lookups that have read the sram keep an invalidation waiting. a lookup still in e2 is held
+  // until the sweep ends and fills nothing, and a miss held for the walk unit holds no translation,
+  // so waiting for either could hang while walk starts are held.
+  assign busy = (lookup_valid & ~lookup_miss_held) | ret_valid;
 
   // sweeps
   // the match is registered before it steers the sram, and a set with no match has its write slot

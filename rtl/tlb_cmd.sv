@@ -7,6 +7,7 @@ module tlb_cmd
 
   input  logic cmd_req,
   input  logic [2:0] cmd_op,
+  input  logic cmd_set_base,
   input  logic [3:0] cmd_ctx,
   input  logic [35:0] cmd_vpn,
   input  logic [27:0] cmd_base,
@@ -40,8 +41,6 @@ module tlb_cmd
   input  logic queue_full,
   input  logic [6:0] parked
 );
-
-  localparam logic [2:0] OP_SET_BASE = 3'd7;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -132,7 +131,7 @@ module tlb_cmd
               scan_start <= 1'b1;
               state <= SCAN;
             end else begin
-              base_we <= cmd_op == OP_SET_BASE;
+              base_we <= cmd_set_base;
               state <= FINISH;
             end
           end

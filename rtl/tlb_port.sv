@@ -1,7 +1,7 @@
 module tlb_port
   import tlb_pkg::*;
 #(
-  parameter int UTLB_ENTRIES = 8
+  parameter int UTLB_ENTRIES = 14
 ) (
   input logic clk,
   input logic rst,
@@ -40,15 +40,6 @@ module tlb_port
     logic [15:0] ray;
     logic [47:0] va;
   } lookup_t;
-
-  // perm is not kept, a node fetch needs only R and every filled leaf has it
-  typedef struct packed {
-    rsp_t rsp;
-    logic [3:0] ctx;
-    logic [35:0] vpn;
-    logic [27:0] ppn;
-    logic [1:0] size;
-  } slot_t;
 
   // stage control
   // each control term is built for both values of out_free, and tpN_rsp_ready picks one at the end,
@@ -126,7 +117,7 @@ module tlb_port
   end
 
   // return queue, two slots
-  slot_t [1:0] slot;
+  rsp_t [1:0] slot;
   logic [1:0] ret_count;
   logic [1:0] ret_count_next;
   logic ret_write_pointer;
@@ -137,7 +128,7 @@ module tlb_port
 
   assign ret_push = ret_valid & ret_ready;
   assign ret_waiting = ret_count != 2'd0;
-  assign ret_head = slot[ret_read_pointer].rsp;
+  assign ret_head = slot[ret_read_pointer];
   assign take_return_if_free = ret_waiting & ~take_lookup_if_free;
   assign take_return = out_free & take_return_if_free;
 
@@ -158,15 +149,12 @@ module tlb_port
   // the slot at the write pointer is free whenever ret_ready is 1, so it loads without waiting for ret_valid.
   always_ff @(posedge clk) begin
     if (ret_ready) begin
-      slot[ret_write_pointer] <= '{rsp: ret.rsp, ctx: ret.xlate.ctx, vpn: ret.xlate.vpn, ppn: ret.xlate.ppn, size: ret.xlate.size};
+      slot[ret_write_pointer] <= ret.rsp;
     end
   end
 
   // micro-tlb fill, one edge after the return lands
-  // the slot written on the previous edge is not written again on this one, so the gated entry
-  // registers sample stable data.
   logic fill_pending;
-  logic fill_slot;
   logic fill_enable;
   logic [UTLB_ENTRIES-1:0] entry_free;
   logic [INDEX_WIDTH-1:0] victim;
@@ -177,12 +165,6 @@ module tlb_port
       fill_pending <= 1'b0;
     end else begin
       fill_pending <= ret_push & ret.fill & ~inv_start;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ret_push) begin
-      fill_slot <= ret_write_pointer;
     end
   end
 
@@ -213,12 +195,14 @@ module tlb_port
 
   // micro-tlb entries
   logic [UTLB_ENTRIES-1:0] entry_clear;
+  logic [UTLB_ENTRIES-1:0] entry_overlap;
   logic [UTLB_ENTRIES-1:0] entry_match;
   logic [UTLB_ENTRIES-1:0] entry_mid_care;
   logic [UTLB_ENTRIES-1:0] entry_low_care;
   logic [UTLB_ENTRIES-1:0][27:0] entry_ppn;
 
-  // fill data, precomputed into compare form
+  // fill data in compare form, taken from every return and used after a push
+  // perm is not kept, a node fetch needs only R and every filled leaf has it
   logic [3:0] fill_ctx;
   logic [17:0] fill_vpn_high;
   logic [8:0] fill_vpn_mid;
@@ -227,13 +211,15 @@ module tlb_port
   logic fill_low_care;
   logic [27:0] fill_ppn;
 
-  assign fill_ctx = slot[fill_slot].ctx;
-  assign fill_vpn_high = slot[fill_slot].vpn[35:18];
-  assign fill_vpn_mid = slot[fill_slot].vpn[17:9];
-  assign fill_vpn_low = slot[fill_slot].vpn[8:0];
-  assign fill_ppn = slot[fill_slot].ppn;
-  assign fill_mid_care = slot[fill_slot].size != SIZE_1G;
-  assign fill_low_care = slot[fill_slot].size == SIZE_4K;
+  always_ff @(posedge clk) begin
+    fill_ctx <= ret.xlate.ctx;
+    fill_vpn_high <= ret.xlate.vpn[35:18];
+    fill_vpn_mid <= ret.xlate.vpn[17:9];
+    fill_vpn_low <= ret.xlate.vpn[8:0];
+    fill_mid_care <= ret.xlate.size != SIZE_1G;
+    fill_low_care <= ret.xlate.size == SIZE_4K;
+    fill_ppn <= ret.xlate.ppn;
+  end
 
   for (genvar e = 0; e < UTLB_ENTRIES; e++) begin : g_entry
     logic tag_clk;
@@ -300,13 +286,25 @@ module tlb_port
     assign entry_clear[e] = inv_pending & ((inv_held.scope == INV_ALL) |
                                            ((inv_held.scope == INV_CTX) & inv_ctx_equal) |
                                            ((inv_held.scope == INV_PAGE) & inv_ctx_equal & inv_page_equal));
+
+    // fill compare, under the larger of the two sizes
+    logic fill_ctx_equal;
+    logic fill_page_equal;
+
+    assign fill_ctx_equal = ctx_q == fill_ctx;
+    assign fill_page_equal = (vpn_high_q == fill_vpn_high) &
+                             (~mid_care_q | ~fill_mid_care | (vpn_mid_q == fill_vpn_mid)) &
+                             (~low_care_q | ~fill_low_care | (vpn_low_q == fill_vpn_low));
+    assign entry_overlap[e] = fill_enable & fill_ctx_equal & fill_page_equal;
   end
 
+  // a fill removes every entry that shares a page with it. two such entries can differ while a
+  // changed descriptor waits for its invalidation, and the hit select ors the matching entries.
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
     end else begin
-      entry_valid <= (entry_valid & ~entry_clear) | entry_write;
+      entry_valid <= (entry_valid & ~entry_clear & ~entry_overlap) | entry_write;
     end
   end
 

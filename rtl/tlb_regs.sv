@@ -17,6 +17,7 @@ module tlb_regs (
 
   output logic cmd_req,
   output logic [2:0] cmd_op,
+  output logic cmd_set_base,
   output logic [3:0] cmd_ctx,
   output logic [35:0] cmd_vpn,
   output logic [27:0] cmd_base,
@@ -33,7 +34,6 @@ module tlb_regs (
   localparam logic [9:0] WORD_CMD = 10'h012;
   localparam logic [9:0] WORD_STATUS = 10'h013;
   localparam logic [9:0] WORD_FAULT_STATUS = 10'h014;
-  localparam logic [2:0] OP_SET_BASE = 3'd7;
 
   logic core_rst_hs;
   logic core_rst;
@@ -214,12 +214,15 @@ module tlb_regs (
     cmd_base <= ahb_hwdata[27:0];
   end
 
+  // a table base write travels with its own flag, so no operation code written to CMD can alias it
   always_ff @(posedge hclk) begin
     if (command_vpn_enable) begin
       cmd_op <= ahb_hwdata[2:0];
+      cmd_set_base <= 1'b0;
       cmd_ctx <= ahb_hwdata[11:8];
     end else if (command_base_enable) begin
-      cmd_op <= OP_SET_BASE;
+      cmd_op <= '0;
+      cmd_set_base <= 1'b1;
       cmd_ctx <= held_word[3:0];
     end
   end

@@ -389,8 +389,6 @@ module tlb_walk_unit
       .park_req(park_req[w]),
       .park_grant(park_grant[w]),
       .park_pending(park_valid && park_owner == 3'(w)),
-      .park_done(park_valid && park_ready && park_owner == 3'(w)),
-      .replay_full(replay_parked == 7'(REPLAY_SLOTS)),
       .record_req(record_req[w]),
       .record(walker_record[w]),
       .record_grant(record_grant[w])
@@ -410,12 +408,18 @@ module tlb_walk_unit
   // counting every request held by the walkers, waiting to park or resumed
   // and not yet walking. a faulted walk then never waits for a slot, so the
   // walkers always come free for the requests a resume scan sends.
+  // room is registered, so both outcomes of this cycle's dispatch are
+  // compared ahead and the dispatch only selects one.
   logic [6:0] committed;
   logic [6:0] occupancy;
+  logic room_after_add;
+  logic room_without_add;
   logic park_accept;
 
   assign park_accept = park_valid && park_ready;
   assign occupancy = committed + replay_parked + 7'(resume_valid);
+  assign room_after_add = occupancy < 7'(REPLAY_SLOTS - 1);
+  assign room_without_add = occupancy < 7'(REPLAY_SLOTS);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -423,7 +427,7 @@ module tlb_walk_unit
       room <= 1'b0;
     end else begin
       committed <= committed + 7'(dispatch_add) + 7'(resume_accept) - 7'(|return_grant) - 7'(park_accept);
-      room <= occupancy < 7'(REPLAY_SLOTS - 1);
+      room <= dispatch_add ? room_after_add : room_without_add;
     end
   end
 

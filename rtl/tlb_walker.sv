@@ -49,8 +49,6 @@ module tlb_walker
   output logic park_req,
   input  logic park_grant,
   input  logic park_pending,
-  input  logic park_done,
-  input  logic replay_full,
   output logic record_req,
   output logic [63:0] record,
   input  logic record_grant
@@ -93,7 +91,6 @@ module tlb_walker
   logic [3:0] taken_slot;
   logic [3:0] valid_next;
   logic leaving;
-  logic parked_unrecorded;
   logic record_due;
 
   // slot selection
@@ -278,10 +275,8 @@ module tlb_walker
           end
         end
         RECORD: begin
-          if (record_grant && valid == 4'b0000) begin
+          if (record_grant) begin
             state <= IDLE;
-          end else if (record_grant) begin
-            state <= PARK;
           end
         end
         default: begin
@@ -328,19 +323,11 @@ module tlb_walker
     end
   end
 
-  // fault records
-  // a record goes out once the parks it covers are in the replay queue, and
-  // also whenever the queue is full with requests of this walk still waiting,
-  // so software always hears of a parked request after it was parked.
-  always_ff @(posedge clk) begin
-    if (rst || add_start) begin
-      parked_unrecorded <= 1'b0;
-    end else begin
-      parked_unrecorded <= (parked_unrecorded && !record_grant) || park_done;
-    end
-  end
-
-  assign record_due = parked_unrecorded && !park_pending && (valid == 4'b0000 || replay_full);
+  // fault record
+  // the record goes out once every request of the walk is in the replay
+  // queue, so software always hears of a parked request after it was parked.
+  // the walk unit has reserved a slot for each of them.
+  assign record_due = valid == 4'b0000 && !park_pending;
 
   // status for the miss table
   // a miss joins only a walk that has not read its leaf yet
