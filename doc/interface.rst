@@ -361,7 +361,10 @@ order in which they are answered is free.
 Main TLB and micro-TLBs
 -----------------------
 
-Each port's micro-TLB is fully associative and holds 14 entries. A request
+Each port's micro-TLB is fully associative and holds 14 entries. A fill of a
+page that the micro-TLB already holds replaces that entry, so the 14 entries
+always hold 14 different pages, and a request whose page is held is answered
+with latency 1. A request
 that misses its port's micro-TLB goes to main-TLB bank ``VPN[1:0]``,
 set ``VPN[8:2]``. A main-TLB hit answers the request and fills the port's
 micro-TLB. A main-TLB miss goes to the walkers; misses with the same context and
@@ -396,6 +399,8 @@ banks and the walk cache:
    * - INV_PAGE(ctx, VPN)
      - every TLB entry of that context whose page contains VPN, under the entry's
        own size, and every walk-cache entry of that context on the path of VPN
+
+Entries that do not match stay, in the micro-TLBs as well as in the main TLB.
 
 When the command starts, main-TLB lookups and walk starts are held. Lookups and
 walks already in flight finish and answer their requests, but fill nothing.
