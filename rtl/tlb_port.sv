@@ -158,6 +158,7 @@ module tlb_port
   logic fill_enable;
   logic [UTLB_ENTRIES-1:0] entry_free;
   logic [INDEX_WIDTH-1:0] victim;
+  logic [UTLB_ENTRIES-1:0] fill_replace;
   logic [INDEX_WIDTH-1:0] rotate;
 
   always_ff @(posedge clk) begin
@@ -180,15 +181,19 @@ module tlb_port
     end
   end
 
+  // a fill of a held page goes into that entry, so no other page is evicted
   always_comb begin
     entry_write = '0;
     entry_write[victim] = fill_enable;
+    if (|fill_replace) begin
+      entry_write = fill_replace;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rotate <= '0;
-    end else if (fill_enable & ~|entry_free) begin
+    end else if (fill_enable & ~|entry_free & ~|fill_replace) begin
       rotate <= (rotate == INDEX_WIDTH'(UTLB_ENTRIES - 1)) ? '0 : rotate + 1'b1;
     end
   end
@@ -296,6 +301,7 @@ module tlb_port
                              (~mid_care_q | ~fill_mid_care | (vpn_mid_q == fill_vpn_mid)) &
                              (~low_care_q | ~fill_low_care | (vpn_low_q == fill_vpn_low));
     assign entry_overlap[e] = fill_enable & fill_ctx_equal & fill_page_equal;
+    assign fill_replace[e] = entry_overlap[e] & entry_valid[e];
   end
 
   // a fill removes every entry that shares a page with it. two such entries can differ while a

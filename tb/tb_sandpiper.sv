@@ -13,6 +13,10 @@ module tb_sandpiper;
   localparam int READY_ALTERNATE = 2;
   localparam int READY_NEVER = 3;
 
+  localparam bit [1:0] RULE_ANY = 2'd0;
+  localparam bit [1:0] RULE_HIT = 2'd1;
+  localparam bit [1:0] RULE_MISS = 2'd2;
+
   localparam int RESPONSE_OKAY = 0;
   localparam int RESPONSE_ERROR = 1;
 
@@ -33,6 +37,7 @@ module tb_sandpiper;
     bit [47:0] va;
     bit [1:0] size;
     bit anywhere;
+    bit [1:0] rule;
   } request_t;
 
   typedef struct packed {
@@ -266,6 +271,7 @@ module tb_sandpiper;
   int latency_over_one = 0;
   int latency_limit = 0;
   int answer_limit = 0;
+  bit [1:0] latency_rule[int];
 
   read_t reads[$];
   bit id_busy[8];
@@ -424,6 +430,7 @@ module tb_sandpiper;
         wake_reported = 0;
         model.now = cycle;
         model.core_reset();
+        latency_rule.delete();
         model.now = cycle + 1;
         core_resets++;
       end
@@ -479,7 +486,7 @@ module tb_sandpiper;
     if (!offer_active[p] && request_queue[p].size() == 0 && generate_on[p] && pool[p].size() > 0) begin
       page_t page;
       page = pool[p][$urandom_range(pool[p].size() - 1)];
-      request_queue[p].push_back({page, 1'b1});
+      request_queue[p].push_back({page, 1'b1, RULE_ANY});
     end
     if (!offer_active[p] && request_queue[p].size() > 0 && $urandom_range(99) >= gap_percent[p]) begin
       offer[p] = request_queue[p].pop_front();
@@ -498,6 +505,7 @@ module tb_sandpiper;
       string message;
       message = model.accept(p, offer_ray[p], offer[p].va, offer[p].ctx);
       if (message != "") fail(message);
+      if (offer[p].rule != RULE_ANY) latency_rule[model.key(p, offer_ray[p])] = offer[p].rule;
       offer_active[p] = 0;
     end
   endfunction
@@ -534,6 +542,7 @@ module tb_sandpiper;
         end
         if (latency_limit > 0 && latency > latency_limit)
           fail($sformatf("port %0d ray %04h latency %0d, bound %0d", p, rsp_ray[p], latency, latency_limit));
+        check_rule(p, rsp_ray[p], latency);
       end
     end
 
@@ -551,6 +560,18 @@ module tb_sandpiper;
     last_rsp_ray[p] = rsp_ray[p];
     last_rsp_pa[p] = rsp_pa[p];
     last_rsp_status[p] = rsp_status[p];
+  endfunction
+
+  // a page held in the micro-TLB answers in one cycle, a page that has left it takes longer
+  function automatic void check_rule(int p, bit [15:0] ray, int latency);
+    int k;
+    string where;
+    k = model.key(p, ray);
+    if (!latency_rule.exists(k)) return;
+    where = $sformatf("port %0d ray %04h ctx %0d va %012h", p, ray, model.outstanding[k].ctx, model.outstanding[k].va);
+    if (latency_rule[k] == RULE_HIT && latency != 1) fail($sformatf("%0s latency %0d, its page is held in the micro-TLB", where, latency));
+    if (latency_rule[k] == RULE_MISS && latency == 1) fail($sformatf("%0s latency 1, its page should not be in the micro-TLB", where));
+    latency_rule.delete(k);
   endfunction
 
   function automatic bit [1:0] choose_response(bit [39:0] address);
@@ -754,11 +775,15 @@ module tb_sandpiper;
   endtask
 
   task automatic send(int p, bit [47:0] va, bit [3:0] ctx);
-    request_queue[p].push_back({ctx, va, PAGE_4K, 1'b0});
+    request_queue[p].push_back({ctx, va, PAGE_4K, 1'b0, RULE_ANY});
   endtask
 
   task automatic send_page(int p, page_t page);
-    request_queue[p].push_back({page, 1'b1});
+    request_queue[p].push_back({page, 1'b1, RULE_ANY});
+  endtask
+
+  task automatic send_rule(int p, page_t page, bit [1:0] rule);
+    request_queue[p].push_back({page, 1'b1, rule});
   endtask
 
   task automatic set_ready(int mode, int percent);
@@ -1282,7 +1307,8 @@ module tb_sandpiper;
 
   task automatic test_utlb_hit_latency();
     page_t hot[PORTS][4];
-    watchdog_ns = 40000.0;
+    page_t held[PORTS][14];
+    watchdog_ns = 80000.0;
     start_up(16'h0002);
     for (int p = 0; p < PORTS; p++) begin
       for (int j = 0; j < 4; j++) hot[p][j] = map_page(1, va_of(1, 0, p, j), PAGE_4K);
@@ -1307,6 +1333,26 @@ module tb_sandpiper;
     latency_on = 0;
     if (latency_samples < 1600) fail($sformatf("only %0d latencies measured", latency_samples));
     $display("FIGURE utlb_hit_latency %0d", latency_max);
+
+    // one page at a time from empty, so that over the rounds each entry holds a page filled twice
+    phase("fourteen pages in each micro-TLB, two of them filled by two misses together");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int n = 0; n < 14; n++) held[p][n] = map_page(1, va_of(7, p, 0, n), PAGE_4K);
+    end
+    for (int round = 0; round < 7; round++) begin
+      command_retry(OP_INV_ALL, 0, 0);
+      for (int n = 0; n < 14; n++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          send_rule(p, held[p][n], RULE_MISS);
+          if (n == round || n == round + 7) send_rule(p, held[p][n], RULE_MISS);
+        end
+        drain(1000);
+      end
+      for (int n = 0; n < 14; n++) begin
+        for (int p = 0; p < PORTS; p++) send_rule(p, held[p][n], RULE_HIT);
+      end
+      drain(1000);
+    end
   endtask
 
   // port p uses bank p only: VPN[1:0] = p, one page a set
@@ -1525,12 +1571,24 @@ module tb_sandpiper;
     phase("eight faults at once, one on each walker");
     read_latency_min = 40;
     read_latency_max = 40;
+    records_before = fault_count;
     for (int k = 0; k < 8; k++) begin
       page = map_page(1, va_of(4, 15, 0, k), PAGE_4K);
       break_page(page, 3, CAUSE_NOT_PRESENT, 0);
       send_page(k % PORTS, page);
+      send_page((k + 1) % PORTS, page);
     end
     drain(10000);
+    if (fault_count - records_before < 8) fail($sformatf("%0d fault records for eight faulted pages", fault_count - records_before));
+    foreach (broken[i]) begin
+      if (!broken[i].abort_page && !broken[i].fixed) fail($sformatf("no fault record for the page broken at %010h", broken[i].address));
+    end
+    read_latency_min = 60;
+    read_latency_max = 60;
+    reads_peak = 0;
+    for (int k = 0; k < 16; k++) send_page(k % PORTS, map_page(1, va_of(4, 15, 1, k), PAGE_4K));
+    drain(3000);
+    if (reads_peak != 8) fail($sformatf("at most %0d descriptor reads outstanding after eight faults, expected 8", reads_peak));
     read_latency_min = 6;
     read_latency_max = 14;
 
@@ -1698,11 +1756,31 @@ module tb_sandpiper;
     drain(5000);
   endtask
 
+  // every port holds the same fourteen pages; the hits go first, so that no miss stands in their way
+  task automatic check_held(page_t held[14], page_t removed[$]);
+    bit gone[14];
+    for (int n = 0; n < 14; n++) begin
+      gone[n] = 0;
+      foreach (removed[i]) gone[n] |= removed[i] == held[n];
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int n = 0; n < 14; n++) begin
+        if (!gone[n]) send_rule(p, held[n], RULE_HIT);
+      end
+      for (int n = 0; n < 14; n++) begin
+        if (gone[n]) send_rule(p, held[n], RULE_MISS);
+      end
+    end
+    drain(3000);
+  endtask
+
   task automatic test_invalidate();
     page_t small_pages[4][16];
     page_t large_2m;
     page_t large_1g;
     page_t page;
+    page_t held[14];
+    page_t removed[$];
     bit done;
     watchdog_ns = 150000.0;
     start_up(16'h000E);
@@ -1829,6 +1907,41 @@ module tb_sandpiper;
     drain(5000);
     ar_forbidden = 0;
 
+    // contexts 1 and 2 share five addresses, so a page compare that ignores the context shows
+    phase("micro-TLB entries that an invalidation does not match still hit");
+    set_ready(READY_ALWAYS, 100);
+    for (int j = 0; j < 5; j++) begin
+      held[j] = map_page(1, va_of(8, 0, 0, j), PAGE_4K);
+      held[5 + j] = map_page(2, va_of(8, 0, 0, j), PAGE_4K);
+    end
+    for (int j = 0; j < 4; j++) held[10 + j] = map_page(3, va_of(8, 0, 1, j), PAGE_4K);
+    command_retry(OP_INV_ALL, 0, 0);
+    removed.delete();
+    for (int n = 0; n < 14; n++) removed.push_back(held[n]);
+    check_held(held, removed);
+    removed.delete();
+    check_held(held, removed);
+    command_retry(OP_INV_PAGE, 1, held[0].va[47:12]);
+    removed.push_back(held[0]);
+    check_held(held, removed);
+    removed.delete();
+    command_retry(OP_INV_PAGE, 2, held[8].va[47:12]);
+    removed.push_back(held[8]);
+    check_held(held, removed);
+    removed.delete();
+    command_retry(OP_INV_CTX, 3, held[1].va[47:12]);
+    for (int j = 10; j < 14; j++) removed.push_back(held[j]);
+    check_held(held, removed);
+    removed.delete();
+    command_retry(OP_INV_CTX, 2, held[12].va[47:12]);
+    for (int j = 5; j < 10; j++) removed.push_back(held[j]);
+    check_held(held, removed);
+    removed.delete();
+    command_retry(OP_INV_CTX, 1, held[7].va[47:12]);
+    for (int j = 0; j < 5; j++) removed.push_back(held[j]);
+    check_held(held, removed);
+    set_ready(READY_RANDOM, 80);
+
     phase("a 2 MiB leaf replaced by a table of 4 KiB pages");
     generators(0);
     drain(5000);
@@ -1901,21 +2014,21 @@ module tb_sandpiper;
     read_latency_min = 40;
     read_latency_max = 40;
     for (int round = 0; round < 2; round++) begin
-      page_t shared[8];
+      page_t common_page[8];
       bit [39:0] leaf[8];
       for (int k = 0; k < 8; k++) begin
-        shared[k] = map_page(1, va_of(6, 1, round, 8 * k), PAGE_4K);
-        leaf[k] = model.tables.descriptor_address(1, shared[k].va, 3, 0);
+        common_page[k] = map_page(1, va_of(6, 1, round, 8 * k), PAGE_4K);
+        leaf[k] = model.tables.descriptor_address(1, common_page[k].va, 3, 0);
       end
       for (int i = 0; i < 8; i++) begin
-        for (int p = 0; p < PORTS; p++) send_page(p, shared[(p + i) % 8]);
+        for (int p = 0; p < PORTS; p++) send_page(p, common_page[(p + i) % 8]);
       end
       drain(2000);
       for (int k = 0; k < 8; k++) begin
         if (reads_of[leaf[k]] != 1) fail($sformatf("%0d reads of the descriptor at %010h for four misses that met", reads_of[leaf[k]], leaf[k]));
       end
       command_retry(OP_INV_ALL, 0, 0);
-      for (int k = 0; k < 8; k++) send_page(k % PORTS, shared[k]);
+      for (int k = 0; k < 8; k++) send_page(k % PORTS, common_page[k]);
       drain(2000);
       for (int k = 0; k < 8; k++) begin
         if (reads_of[leaf[k]] != 2) fail($sformatf("%0d reads of the descriptor at %010h, expected a second walk", reads_of[leaf[k]], leaf[k]));
@@ -1923,6 +2036,76 @@ module tb_sandpiper;
     end
     read_latency_min = 6;
     read_latency_max = 14;
+
+    // seven walks wait on arready with one walker left idle, first at level 0 and then, with the
+    // walk cache warm, at level 3
+    phase("misses join a walk whose read waits for arready");
+    for (int round = 0; round < 2; round++) begin
+      page_t waiting[7];
+      int reads_before[bit [39:0]];
+      for (int k = 0; k < 7; k++) begin
+        waiting[k] = map_page(1, va_of(10 + k, 0, 0, round), PAGE_4K);
+        for (int level = 0; level < 4; level++) begin
+          bit [39:0] address;
+          address = model.tables.descriptor_address(1, waiting[k].va, level, 0);
+          reads_before[address] = reads_of.exists(address) ? reads_of[address] : 0;
+        end
+      end
+      arready_percent = 0;
+      for (int k = 0; k < 7; k++) send_page(k % PORTS, waiting[k]);
+      wait_offers(200);
+      wait_cycles(40);
+      for (int k = 0; k < 7; k++) begin
+        for (int j = 1; j < PORTS; j++) send_page((k + j) % PORTS, waiting[k]);
+      end
+      wait_offers(200);
+      wait_cycles(40);
+      arready_percent = 100;
+      drain(2000);
+      for (int k = 0; k < 7; k++) begin
+        for (int level = 0; level < 4; level++) begin
+          bit [39:0] address;
+          address = model.tables.descriptor_address(1, waiting[k].va, level, 0);
+          if (reads_of.exists(address) && reads_of[address] - reads_before[address] > 1)
+            fail($sformatf("%0d reads of the level %0d descriptor at %010h for misses that met", reads_of[address] - reads_before[address],
+                           level, address));
+        end
+      end
+    end
+
+    // the walk's first read returns while three others fill the read queue, so its second read waits
+    phase("misses join a walk whose second read waits behind others");
+    begin
+      page_t first;
+      page_t ahead[3];
+      int reads_before[4];
+      bit [39:0] path[4];
+      read_latency_min = 60;
+      read_latency_max = 60;
+      first = map_page(1, va_of(17, 0, 0, 0), PAGE_4K);
+      for (int k = 0; k < 3; k++) ahead[k] = map_page(1, va_of(18 + k, 0, 0, 0), PAGE_4K);
+      for (int level = 0; level < 4; level++) begin
+        path[level] = model.tables.descriptor_address(1, first.va, level, 0);
+        reads_before[level] = reads_of.exists(path[level]) ? reads_of[path[level]] : 0;
+      end
+      send_page(0, first);
+      wait_cycles(15);
+      arready_percent = 0;
+      for (int k = 0; k < 3; k++) send_page(k + 1, ahead[k]);
+      wait_cycles(85);
+      for (int p = 1; p < PORTS; p++) send_page(p, first);
+      wait_offers(200);
+      wait_cycles(40);
+      arready_percent = 100;
+      drain(3000);
+      for (int level = 0; level < 4; level++) begin
+        if (reads_of.exists(path[level]) && reads_of[path[level]] - reads_before[level] > 1)
+          fail($sformatf("%0d reads of the level %0d descriptor at %010h for misses that met", reads_of[path[level]] - reads_before[level], level,
+                         path[level]));
+      end
+      read_latency_min = 6;
+      read_latency_max = 14;
+    end
 
     // eight first walks at once, so that every walker fills the walk cache for one level-3 table
     phase("a walk that hits the walk cache reads one descriptor");
@@ -2250,12 +2433,12 @@ module tb_sandpiper;
   // test dispatcher
   //   utlb_hit_rate     four micro-TLB hits a cycle, FIGURE utlb_hit_rate
   //   mtlb_hit_rate     four main-TLB hits a cycle on four banks, FIGURE mtlb_hit_rate
-  //   utlb_hit_latency  largest micro-TLB hit latency without contention
+  //   utlb_hit_latency  largest micro-TLB hit latency without contention, fourteen pages held after duplicate fills
   //   mtlb_hit_latency  largest main-TLB hit latency without contention
   //   workload          power load: hits on every port, walkers busy, bus toggling
   //   shift             scan shift with random data, then reset from the shifted state
   //   faults            every fault cause, resume, abort, stalled fault channel, full replay queue, bus errors, registers
-  //   invalidate        remaps under traffic, invalidation by page, context and all, large pages from several ports
+  //   invalidate        remaps under traffic, invalidation by page, context and all, large pages, micro-TLB entries kept
   //   collide           hits against main-TLB returns, slow rsp_ready, latency bound, merged misses, walk-cache reuse
   //   random            mixed traffic, back-pressure on every ready, reordered reads, errors, software commands
   //   resets            each reset alone and together, minimum lengths, command crossings, release races
