@@ -1,0 +1,15 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
+sram_grid_halo,2026-12-25,de201af-dirty,floorplan,,,,,,,,rails beside the bank macros had no via up with the sram grid halo at 1.08 um; halo 0.5 um
+floorplan_sizing,2026-12-25,de201af-dirty,floorplan,,,,,,12224,45610,die 219.240 x 109.620 um from the synthesized netlist; 52.40% at the floorplan
+place_first,2026-12-25,de201af-dirty,place,-100.8,-1376.7,-9.4,0,,12629,51209,south pins spread from the west corner; flt_* west of the clocks
+place_south_pins,2026-12-25,de201af-dirty,place,15.9,0.0,-9.4,0,,12640,51230,south pins packed from the clocks outwards; flt_* with ahb_* east
+place_current,2026-12-25,de201af-dirty,place,27.6,0.0,-9.4,0,,12687,51365,later netlist (12590 registers); die 219.780 x 109.890 um at 52.37%; no flow change
+synth_utlb4,2026-12-25,de201af-dirty,synthesis,-2,,,,,10562,39307,trial at UTLB_ENTRIES 4; 11643 registers; slack is synthesis's layout estimate; SLVT 2.5% of cells
+synth_utlb8,2026-12-25,de201af-dirty,synthesis,-4,,,,,11172,43140,trial at UTLB_ENTRIES 8 (the RTL default); 12783 registers; SLVT 3.0% of cells
+synth_utlb16,2026-12-25,de201af-dirty,synthesis,-8,,,,,12420,51328,trial at UTLB_ENTRIES 16; 15059 registers; SLVT 3.4% of cells; about 52200 cells after scan insertion
+synth_utlb14,2026-12-25,8cd6329-dirty,synthesis,-4,,,,,12241,50333,RTL default of 14 entries; 14200 registers; SLVT 3.0% of cells; about 51200 cells after scan insertion
+scan_groups,2026-12-25,3e9af10-dirty,place,32.2,0.0,-10.2,,,14105,,groups 3611/3503/3488/3598 (25.43/24.67/24.56/25.34%); 24 chains of 581 to 602 (1.036); 244 clock gates copied; 13 clusters moved; 12x6 tiles
+cts_bus_hold,2026-12-25,3e9af10-dirty,cts,4.6,0.0,-75.9,,,14619,,repair cells joined the pass-through fence and bus-input hold was left; fences opened to repair cells; hold then +15.1 at SS and +5.2 at FF
+route_delay_cells_lost,2026-12-25,3e9af10-dirty,route,16.2,0.0,3.7,0,0,14893,62979,first routed layout; stagger 119.1/110.4/72.9 ps at SS: timing-driven placement had removed the delay cells; skew 65.9 ps at SS
+route_cells_kept,2026-12-25,3e9af10-dirty,route,27.5,0.0,5.7,0,0,14884,63380,delay cells kept; stagger 270.6/289.8/244.5 ps at SS; skew 102.4 ps at SS from two sram pins on one flop leaf
+route_final,2026-12-25,3e9af10-dirty,route,9.8,0.0,5.3,0,0,14890,63627,extracted; global route -58.2/-1176.3 ps before repair; skew 39.7/25.3 ps SS/FF; stagger SS 263.4/261.1/272.5 FF 265.5/271.1/268.4; shift hold +8.7/+6.9 ps
