@@ -2,8 +2,16 @@ source flow/settings.tcl
 source flow/setup.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# clock structure kept
+# The stagger steps and the root muxes are built from named cells whose delay is the point. Timing-driven
+# placement and repair would otherwise take the delay cells out as needless buffers.
+set_dont_touch [get_cells [list $stagger_pattern u_root_* $fabric_root_pattern]]
+
 # global placement
 global_placement -timing_driven -density $place_density
+
+# scan groups, clock roots and chains
+source flow/scan.tcl
 
 # electrical repair
 # scan_en reaches every flop but is held at 0 by case analysis, which would leave its net unbuffered.

@@ -30,6 +30,19 @@ set scan_enable_port scan_en
 set group_root_regexp {^u_root_(\d)\.}
 set fabric_root_pattern u_fabric_root.*
 
+# scan groups and chains
+set stagger_pattern u_stagger_*
+set functional_clock_ports {clk hclk}
+set scan_group_count 4
+set scan_tile_columns 12
+set scan_tile_rows 6
+set clone_least_flops 8
+set scan_group_ratio 1.04
+set chains_per_group 6
+set chain_ratio_limit 1.05
+set scan_strip_flops 200
+set sync_first_stage_pattern *first_stage*
+
 # pass-through stage columns
 set passthru_pattern *u_passthru*
 set bus_width 544
@@ -65,3 +78,24 @@ set clock_layers M4-M7
 set place_density 0.62
 set setup_corner ss
 set hold_corner ff
+
+# clock tree
+set sram_clock_pins {clk rclk wclk}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew 30
+set root_scan_pin B1
+set root_delay_buffer BUFx2_ASAP7_75t_R
+set root_delay_guess 15.0
+set setup_margin 0
+set hold_margin 10
+
+# routing
+set route_time_limit 2400
+set fill_cells [concat {*}[lmap tag {L R SL} {list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag}]]
+
+# finish
+set layout_tech $platform/KLayout/asap7.lyt
+set cell_gds [lmap tag {L R SL} {string cat $platform/gds/asap7sc7p5t_28_ $tag _220121a.gds}]
+set gds_allow_empty {fake.*}
+set extraction_rules $platform/rcx_patterns.rules

@@ -15,6 +15,7 @@ set top_signal_layer M7
 set chain_count 24
 set chain_ratio 1.05
 set group_share {24.0 26.0}
+set group_spread 0.8
 set macro_total 11
 
 # layout
@@ -407,6 +408,40 @@ proc next_in_chain {net} {
     return [list open ""]
 }
 
+# A root counts only where the cell reached is the one that selects a functional clock, so that a
+# clock pin hung on some other net of the root cell is not taken for a group member.
+proc selects_clock {inst} {
+    global functional_clock_ports
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] in $functional_clock_ports} {
+                    return 1
+                }
+            }
+            set driver "NULL"
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} {
+                    set driver [$pin getInst]
+                }
+            }
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inputs [lmap pin [$driver getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+            if {[llength $inputs] != 1} {
+                break
+            }
+            set net [[lindex $inputs 0] getNet]
+        }
+    }
+    return 0
+}
+
 proc clock_group {inst} {
     global group_root_regexp fabric_root_pattern
     set net [[$inst findITerm CLK] getNet]
@@ -421,10 +456,10 @@ proc clock_group {inst} {
             return -1
         }
         set name [$driver getName]
-        if {[regexp $group_root_regexp $name -> group]} {
+        if {[regexp $group_root_regexp $name -> group] && [selects_clock $driver]} {
             return $group
         }
-        if {[string match $fabric_root_pattern $name]} {
+        if {[string match $fabric_root_pattern $name] && [selects_clock $driver]} {
             return 0
         }
         set gate_clock [$driver findITerm CLK]
@@ -458,7 +493,9 @@ if {$flops eq {} || $stitched == 0} {
 } else {
     set lengths {}
     set faults {}
+    set chain_faults {}
     set members {}
+    set spans {}
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set bterm [$block findBTerm "scan_in\[$chain\]"]
         set step [list open ""]
@@ -467,17 +504,27 @@ if {$flops eq {} || $stitched == 0} {
         }
         set groups {}
         set length 0
+        set inst "NULL"
         while {[lindex $step 0] eq "flop" && $length <= [llength $flops]} {
             set inst [lindex $step 1]
             incr length
             set group [clock_group $inst]
             dict incr members $group
             dict set groups $group 1
+            set x [[$inst getBBox] xMin]
+            set y [[$inst getBBox] yMin]
+            if {![dict exists $spans $group]} {
+                dict set spans $group [list $x $y $x $y]
+            }
+            lassign [dict get $spans $group] lx ly ux uy
+            dict set spans $group [list [expr {min($lx, $x)}] [expr {min($ly, $y)}] [expr {max($ux, $x)}] [expr {max($uy, $y)}]]
             set step [next_in_chain [[$inst findITerm QN] getNet]]
         }
         lappend lengths $length
         if {[lindex $step 0] ne "end" || [lindex $step 1] ne "scan_out\[$chain\]"} {
-            lappend faults "chain $chain ends at [lindex $step 0] [lindex $step 1]"
+            lappend chain_faults "chain $chain ends at [lindex $step 0] [lindex $step 1]"
+        } elseif {[string match $sync_first_stage_pattern [$inst getName]]} {
+            lappend chain_faults "chain $chain ends on synchronizer stage [$inst getName]"
         }
         if {[dict size $groups] != 1 || [dict exists $groups -1]} {
             lappend faults "chain $chain spans groups [dict keys $groups]"
@@ -486,9 +533,22 @@ if {$flops eq {} || $stitched == 0} {
     set shortest [tcl::mathfunc::min {*}$lengths]
     set longest [tcl::mathfunc::max {*}$lengths]
     set total [tcl::mathfunc::max 1 [::tcl::mathop::+ {*}$lengths]]
-    judge [expr {$shortest > 0 && $longest <= $chain_ratio * $shortest && $total == [llength $flops]}] scan_chains \
-        [format "%d chains of %d to %d flops, ratio %.3f (limit %.2f), %d of %d scan flops on a chain" $chain_count \
-            $shortest $longest [expr {$shortest > 0 ? double($longest) / $shortest : 0}] $chain_ratio $total [llength $flops]]
+    judge [expr {$shortest > 0 && $longest <= $chain_ratio * $shortest && $total == [llength $flops] && $chain_faults eq {}}] scan_chains \
+        [format "%d chains of %d to %d flops, ratio %.3f (limit %.2f), %d of %d scan flops on a chain%s" $chain_count \
+            $shortest $longest [expr {$shortest > 0 ? double($longest) / $shortest : 0}] $chain_ratio $total [llength $flops] \
+            [expr {$chain_faults eq {} ? {} : "; [lindex $chain_faults 0]"}]]
+
+    # Interleaving is judged by the spread of each group's flops over the core.
+    foreach group {0 1 2 3} {
+        if {![dict exists $spans $group]} {
+            lappend faults "group $group is empty"
+            continue
+        }
+        lassign [dict get $spans $group] lx ly ux uy
+        if {$ux - $lx < $group_spread * [$core dx] || $uy - $ly < $group_spread * [$core dy]} {
+            lappend faults [format "group %d spans only %.0f x %.0f um" $group [microns [expr {$ux - $lx}]] [microns [expr {$uy - $ly}]]]
+        }
+    }
     set shares {}
     set groups_ok [expr {$faults eq {}}]
     for {set group 0} {$group < 4} {incr group} {
