@@ -354,7 +354,7 @@ with its test enable on ``scan_en``. The SRAM chip enables are held off while
 ``scan_en`` is 1.
 
 Every register belongs to one of four shift-clock groups. Each group has a root
-``tlb_clock_mux`` (``u_group_root_0`` to ``u_group_root_3``) that selects
+``tlb_clock_mux`` (``u_root_0`` to ``u_root_3``) that selects
 ``clk`` when ``scan_en`` is 0 and the group's scan clock when it is 1. The scan
 clock of group g is ``scan_clk`` after g of three ``tlb_delay_line`` steps in
 series, so the stagger of 250 ps between groups is built into the four trees.
@@ -502,7 +502,10 @@ average about 0.09 um2.
 
 The final outline is set from the synthesis at the chosen ``UTLB_ENTRIES``, so
 that cells and macros fill 52% of the core at the floorplan, and is set again if
-the netlist moves before RTL freeze. For scale, 16 entries would add 2,336 flops
+the netlist moves before RTL freeze. At 14 entries the synthesized cells take
+8,931.3 um2 with every flop counted at its scan twin, and with the macros
+13,459.1 um2. The floorplan stage sizes the die to 231.12 x 115.56 um, which
+gives 52.25% at the floorplan (run route_final in the run table). For scale, 16 entries would add 2,336 flops
 (851 um2) and raise the utilization of a 212 x 106 um core to about 56%.
 
 Edges and keep-outs

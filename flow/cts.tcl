@@ -168,7 +168,7 @@ dict for {root delay} $tree_delays {
         set scan_pin [$mux findITerm $root_scan_pin]
         set input [$scan_pin getNet]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_delay_buffer] "${root}_scan_delay_$added"]
-        set net [odb::dbNet_create $block "${root}_scan_delay_$added"]
+        set net [odb::dbNet_create $block "${root}_scan_delay_${added}_clock"]
         [$buffer findITerm A] connect $input
         [$buffer findITerm Y] connect $net
         $mux setDoNotTouch 0
