@@ -92,9 +92,22 @@ reason = "fabric reset, asynchronous at the pin, into a three-flop synchronizer 
 
 [[crossing]]
 scheme = "static"
-from = ["scan_in*", "scan_trim*"]
+from = ["scan_trim*"]
 modes = ["func"]
-reason = "scan inputs: scan_en deselects every scan input in functional mode, and scan_trim is a static setting"
+reason = "scan_trim is a static setting of the stagger taps, chosen by the chip from its process monitor"
+
+# inputs and outputs that the specification leaves unused
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]", "axi_rresp[0]",
+         "axi_rdata[4]", "axi_rdata[5]", "axi_rdata[6]", "axi_rdata[7]", "axi_rdata[8]", "axi_rdata[9]", "axi_rdata[10]", "axi_rdata[11]", "axi_rdata[40]", "axi_rdata[41]", "axi_rdata[42]", "axi_rdata[43]", "axi_rdata[44]", "axi_rdata[45]", "axi_rdata[46]", "axi_rdata[47]", "axi_rdata[48]", "axi_rdata[49]", "axi_rdata[50]", "axi_rdata[51]", "axi_rdata[52]", "axi_rdata[53]", "axi_rdata[54]", "axi_rdata[55]", "axi_rdata[56]", "axi_rdata[57]", "axi_rdata[58]", "axi_rdata[59]", "axi_rdata[60]", "axi_rdata[61]", "axi_rdata[62]", "axi_rdata[63]"]
+reason = "the interface specification ignores these: the slave answers whole 32-bit words at word addresses, NONSEQ and SEQ are both transfers, OKAY and EXOKAY both give the descriptor, and descriptor bits 4 to 11 and 40 to 63 are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]"]
+reason = "every read is one 8-byte descriptor at an 8-byte aligned address, so the three low address bits are 0"
 
 # clk and hclk crossings
 
@@ -105,7 +118,7 @@ reason = "request and acknowledge levels of the command and status handshakes, e
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.cmd_op", "u_regs.cmd_ctx", "u_regs.cmd_vpn", "u_regs.cmd_base"]
+from = ["u_regs.cmd_op", "u_regs.cmd_ctx", "u_regs.cmd_vpn", "u_regs.cmd_base", "u_regs.cmd_set_base"]
 reason = "command fields, held by the fabric from its request until the acknowledge; the core reads them only behind the synchronized request"
 
 [[crossing]]
