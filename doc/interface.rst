@@ -478,5 +478,6 @@ Scan
 
 In shift (``scan_en`` 1) every register is clocked by the scan clock of its
 shift-clock group, the SRAM chip enables are held off, and each of the 24 chains
-shifts from ``scan_in[i]`` to ``scan_out[i]``. The chain order and the group of
+shifts from ``scan_in[i]`` to ``scan_out[i]``. A chain of odd length delivers its
+data inverted, because the kit's scan flops have only an inverted output. The chain order and the group of
 each register are given by the scan group map of the layout.

@@ -1502,10 +1502,12 @@ module tb_sandpiper;
       found = 1;
       for (int n = 0; n < SHIFTS; n++) found &= shifted_out[n][i] === 1'b0;
       for (int length = 1; length <= SHIFTS / 2 && !found; length++) begin
-        found = 1;
-        for (int n = length; n < SHIFTS && found; n++) found = shifted_out[n][i] === shifted_in[n - length][i];
+        for (int invert = 0; invert < 2 && !found; invert++) begin
+          found = 1;
+          for (int n = length; n < SHIFTS && found; n++) found = shifted_out[n][i] === (shifted_in[n - length][i] ^ invert[0]);
+        end
       end
-      if (!found) fail($sformatf("scan_out[%0d] is neither 0 nor scan_in[%0d] delayed by a chain", i, i));
+      if (!found) fail($sformatf("scan_out[%0d] is neither 0 nor scan_in[%0d] delayed by a chain, in either polarity", i, i));
     end
   endfunction
 
