@@ -209,6 +209,13 @@ proc release_repair_cells {} {
 # timing repair
 repair_timing -setup -setup_margin $setup_margin
 release_repair_cells
+
+# slew after the tree
+# The tree and setup repair move cells of the scan_en tree, whose case is lifted again for the repair.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports $scan_enable_port]
+release_repair_cells
 repair_timing -hold -hold_margin $hold_margin
 release_repair_cells
 detailed_placement

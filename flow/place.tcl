@@ -13,12 +13,39 @@ global_placement -timing_driven -density $place_density
 # scan groups, clock roots and chains
 source flow/scan.tcl
 
+# port buffers
+# buffer_ports passes by inputs under case analysis, scan_en among them, so every input that still
+# meets logic gets its buffer by insert_buffer. All port buffers are kept from later repairs, whose
+# setup moves would otherwise take some of them out again.
+buffer_ports -buffer_cell $port_buffer_cell
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in [concat $functional_clock_ports $scan_clock_port]} {
+        continue
+    }
+    set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+    if {[llength $cells] == 0} {
+        continue
+    }
+    if {[llength [lsearch -all -inline -not -glob [lmap cell $cells {[$cell getMaster] getName}] BUF*]] > 0} {
+        if {[$bterm getIoType] ne "INPUT"} {
+            error "output [$bterm getName] is driven without a buffer"
+        }
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell -buffer_name port_buffer \
+            -net_name port_buffer
+        set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+    }
+    lappend port_buffers {*}[lmap cell $cells {$cell getName}]
+}
+set_dont_touch [get_cells $port_buffers]
+
 # electrical repair
 # scan_en reaches every flop but is held at 0 by case analysis, which would leave its net unbuffered.
-# Its case is lifted for the repair so that it gets a buffer tree.
+# Its case is lifted for the repair so that it gets a buffer tree, with margin for the routed wires.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
-repair_design
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 # detailed placement

@@ -23,6 +23,9 @@ report_slack "global route"
 # repair on global routes
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_OUT).congestion.rpt

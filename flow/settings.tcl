@@ -27,6 +27,7 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_enable_port scan_en
+set scan_clock_port scan_clk
 set group_root_regexp {^u_root_(\d)\.}
 set fabric_root_pattern u_fabric_root.*
 
@@ -78,6 +79,8 @@ set clock_layers M4-M7
 set place_density 0.62
 set setup_corner ss
 set hold_corner ff
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set slew_margin 25
 
 # clock tree
 set sram_clock_pins {clk rclk wclk}

@@ -12,4 +12,7 @@ scan_groups,2026-12-25,3e9af10-dirty,place,32.2,0.0,-10.2,,,14105,,groups 3611/3
 cts_bus_hold,2026-12-25,3e9af10-dirty,cts,4.6,0.0,-75.9,,,14619,,repair cells joined the pass-through fence and bus-input hold was left; fences opened to repair cells; hold then +15.1 at SS and +5.2 at FF
 route_delay_cells_lost,2026-12-25,3e9af10-dirty,route,16.2,0.0,3.7,0,0,14893,62979,first routed layout; stagger 119.1/110.4/72.9 ps at SS: timing-driven placement had removed the delay cells; skew 65.9 ps at SS
 route_cells_kept,2026-12-25,3e9af10-dirty,route,27.5,0.0,5.7,0,0,14884,63380,delay cells kept; stagger 270.6/289.8/244.5 ps at SS; skew 102.4 ps at SS from two sram pins on one flop leaf
-route_final,2026-12-25,3e9af10-dirty,route,9.8,0.0,5.3,0,0,14890,63627,extracted; global route -58.2/-1176.3 ps before repair; skew 39.7/25.3 ps SS/FF; stagger SS 263.4/261.1/272.5 FF 265.5/271.1/268.4; shift hold +8.7/+6.9 ps
+route_final,2026-12-25,4ab262e,route,28.7,0.0,7.8,0,0,15044,65330,extracted; global route -40.9/-272.4 ps before repair; skew 31.9/20.5 ps SS/FF; stagger SS 244.9/267.1/263.6 FF 262.7/268.2/263.7; 2.6% SLVT
+electrical_fix,2026-12-25,a072928-dirty,final,18.1,0.0,6.2,0,,15134,,port buffers kept from repair; scan_en repaired at 25% slew margin after the tree and on global routes; stagger and skew pass at SS and FF
+signoff_func_whole,2026-12-25,53c964b,signoff,,,,0,0,15044,65330,whole sign-off of route_final (func workload): slack 36/36; fails electrical (SE slew 260 pins; 261 ports unbuffered), ir (4.72% against 2.4), gatesim shift (bench polarity), structure and crossings (configuration); timing audit unfinished after 65 min
+signoff_struct,2026-12-25,551240c,signoff,,,,,,,,structure and crossings pass after the allowed ports and the base-write flag were listed

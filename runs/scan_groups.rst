@@ -38,5 +38,7 @@ has a bound but no input delay in func) and the three reset synchronizer inputs.
      - 580 to 604 flops (1.041)
      - 581 to 603 flops (1.038)
 
-These two columns come from a trial on an earlier placement. The figures of the
-final layout are in the record of the stagger run.
+These two columns come from a trial on an earlier placement. On the final
+layout the groups hold 3,541, 3,508, 3,560 and 3,591 flops (24.94, 24.70, 25.07
+and 25.29%), after 226 gate copies and 15 moves, and the 24 chains hold 584 to
+599 flops (1.026).

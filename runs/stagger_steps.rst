@@ -37,18 +37,19 @@ nearest leaf buffer, driven from the leaf's input.
    * - Steps at SS (ps)
      - 119.1, 110.4, 72.9
      - 270.6, 289.8, 244.5
-     - 263.4, 261.1, 272.5
+     - 244.9, 267.1, 263.6
    * - Steps at FF (ps)
      - 61.0, 53.0, 36.0
      - 270.3, 282.8, 254.2
-     - 265.5, 271.1, 268.4
+     - 262.7, 268.2, 263.7
    * - Skew of clk registers, SS / FF (ps)
      - 65.9 / 30.4
      - 102.4 / 53.3
-     - 39.7 / 25.3
+     - 31.9 / 20.5
 
-The last column is the final layout. Its third step at SS, 272.5 ps, lies
-2.5 ps inside the limit of 275 ps, so this margin is the first to watch when the
-tree changes. The group means of func insertion delay differ by 6.4 ps at SS
-(377.3 to 383.7 ps) and 7.0 ps at FF. No SDC limits the slew on clock paths, so
-clock-pin slew is left to sign-off's own check.
+The last column is the final layout. One run earlier, with the same scripts and
+another draw of global placement, the third step at SS came to 272.5 ps, 2.5 ps
+inside the limit, so the steps can move by about 20 ps between placements. The
+group means of func insertion delay differ by 5.8 ps at SS (360.4 to 366.2 ps)
+and 6.1 ps at FF. No SDC limits the slew on clock paths, so clock-pin slew is
+left to sign-off's own check.
