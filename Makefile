@@ -37,8 +37,11 @@ signoff-bench:
 signoff-early: $(PLACED_DEF)
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF)
 
+# both workload variants, then the clock measurements of the routed layout
 signoff: final
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) -j $(THREADS); func=$$?; \
+	signoff run $(CONFIG) -j $(THREADS) -D workload=shift; shift=$$?; \
+	$(MAKE) clock-checks && test $$func -eq 0 -a $$shift -eq 0
 
 signoff-shift: final
 	signoff run $(CONFIG) -j $(THREADS) -D workload=shift

@@ -13,14 +13,34 @@ with full scan in 24 chains and four staggered shift-clock groups.
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** The whole sign-off has been run in the functional
-workload variant (see below); the items it fails are listed in
-`signoff/pending` with their figures. The figures below come from commit
-COMMIT_PLACEHOLDER; each names the run in `runs/` or the bench run that made it.
+**Status: not signed off.** The whole sign-off ran once, in the functional
+workload, on the layout of commit 53c964b (run signoff_func_whole in `runs/`).
+It was stopped in its timing audit after an hour, and the shift workload has
+not been run whole. Every item that fails or was not judged stands in
+`signoff/pending` with its figure. The flow has since changed to buffer the
+ports and repair the scan-enable tree (run electrical_fix); that layout has
+passed only the electrical check. RTL freeze has not been declared.
 
 ## Targets and results
 
-TABLE_PLACEHOLDER
+| Target (specification) | Result | Run |
+|---|---|---|
+| Core clock 1.1 GHz, setup and hold at SS, TT and FF, func and shift | met, 36 of 36 slack items; flow: setup +28.7 ps at SS, hold +7.8 ps at FF | signoff_func_whole, route_final |
+| Micro-TLB hit rate, at least 4.0 a cycle | 4.000 | bench `+test=utlb_hit_rate` |
+| Main-TLB hit rate over four banks, at least 4.0 a cycle | 4.000 | bench `+test=mtlb_hit_rate` |
+| Micro-TLB hit latency 1, main-TLB hit latency at most 9 | 1 and 6 | bench `+test=utlb_hit_latency`, `+test=mtlb_hit_latency` |
+| Outline 2:1, 52% starting utilization | 231.12 x 115.56 um, 52.25% | route_final (floorplan stage) |
+| SLVT at most 28% of cells | 2.6% | route_final |
+| Signal routing M1 to M7, M8 and M9 power only | met, no router violation, no overflow | signoff_func_whole, route_final |
+| DRC and LVS | pass (no class beyond a stock block's) | signoff_func_whole |
+| Static IR drop, functional at most 2.4% (3% at 1.25x) | **4.72% VDD, 4.74% VSS, missed** (estimate: SRAM power from the specification) | signoff_func_whole |
+| Static IR drop, shift at most 3% | not run | |
+| Slew, capacitance, port buffers | **missed** on that layout (260 SE pins, 261 ports); 13 of 13 after the flow change | signoff_func_whole, electrical_fix |
+| 24 chains within 5% | 584 to 599 flops, ratio 1.026 | route_final (scan report) |
+| Four groups, each 24 to 26% of flops | 24.70 to 25.29% | route_final (scan report) |
+| Stagger 250 ps within 10% per step | SS 244.9, 267.1, 263.6 ps; FF 262.7, 268.2, 263.7 ps | route_final (`make clock-checks`) |
+| About 50,000 instances after scan insertion | 50,580 cells after synthesis; 65,330 after routing, most of the growth hold buffers | synthesis at 14 entries, route_final |
+| Scan shift through every chain on the final netlist | failed in gate simulation on inverted odd chains (bench fixed, not re-run) | signoff_func_whole |
 
 ## Using the repository
 
