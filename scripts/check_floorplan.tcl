@@ -19,19 +19,7 @@ set group_spread 0.8
 set macro_total 11
 
 # layout
-set layout $::env(CHECK_LAYOUT)
-if {[file extension $layout] eq ".odb"} {
-    read_db $layout
-} else {
-    read_lef $tech_lef
-    foreach lef $cell_lefs {
-        read_lef $lef
-    }
-    foreach macro $macro_cells {
-        read_lef $platform/lef/$macro.lef
-    }
-    read_def $layout
-}
+source scripts/read_layout.tcl
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -408,39 +396,7 @@ proc next_in_chain {net} {
     return [list open ""]
 }
 
-# A root counts only where the cell reached is the one that selects a functional clock, so that a
-# clock pin hung on some other net of the root cell is not taken for a group member.
-proc selects_clock {inst} {
-    global functional_clock_ports
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set net [$iterm getNet]
-        for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getName] in $functional_clock_ports} {
-                    return 1
-                }
-            }
-            set driver "NULL"
-            foreach pin [$net getITerms] {
-                if {[$pin isOutputSignal]} {
-                    set driver [$pin getInst]
-                }
-            }
-            if {$driver eq "NULL"} {
-                break
-            }
-            set inputs [lmap pin [$driver getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
-            if {[llength $inputs] != 1} {
-                break
-            }
-            set net [[lindex $inputs 0] getNet]
-        }
-    }
-    return 0
-}
+source scripts/clock_trace.tcl
 
 proc clock_group {inst} {
     global group_root_regexp fabric_root_pattern

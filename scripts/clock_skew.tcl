@@ -7,37 +7,7 @@ source scripts/measure_setup.tcl
 set balance_limit 10.0
 set skew_limit [expr {0.05 * [get_property [get_clocks clk] period]}]
 
-proc selects_clock {inst} {
-    global functional_clock_ports
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set net [$iterm getNet]
-        for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getName] in $functional_clock_ports} {
-                    return 1
-                }
-            }
-            set driver "NULL"
-            foreach pin [$net getITerms] {
-                if {[$pin isOutputSignal]} {
-                    set driver [$pin getInst]
-                }
-            }
-            if {$driver eq "NULL"} {
-                break
-            }
-            set inputs [lmap pin [$driver getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
-            if {[llength $inputs] != 1} {
-                break
-            }
-            set net [[lindex $inputs 0] getNet]
-        }
-    }
-    return 0
-}
+source scripts/clock_trace.tcl
 
 # group of a clock pin, found by tracing its net back through buffers, inverters and clock gates
 proc root_group {iterm} {

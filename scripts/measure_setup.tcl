@@ -17,19 +17,7 @@ foreach macro $macro_cells {
 }
 
 # layout
-set layout $::env(CHECK_LAYOUT)
-if {[file extension $layout] eq ".odb"} {
-    read_db $layout
-} else {
-    read_lef $tech_lef
-    foreach lef $cell_lefs {
-        read_lef $lef
-    }
-    foreach macro $macro_cells {
-        read_lef $platform/lef/$macro.lef
-    }
-    read_def $layout
-}
+source scripts/read_layout.tcl
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
