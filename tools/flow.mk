@@ -163,7 +163,9 @@ CLOCK_CHECK_LOGS := $(foreach check,$(CLOCK_CHECKS),$(foreach corner,$(CLOCK_COR
 .PHONY: clock-checks clock-checks-test
 clock-checks: $(CLOCK_CHECK_LOGS)
 
-$(FLOW_DIR)/6_final.%.log: $(FINAL_DEF) scripts/measure_setup.tcl $(wildcard scripts/clock_skew.tcl scripts/stagger.tcl) constraints/func.sdc constraints/shift.sdc
+CHECK_SHARED := scripts/read_layout.tcl scripts/clock_trace.tcl
+
+$(FLOW_DIR)/6_final.%.log: $(FINAL_DEF) scripts/measure_setup.tcl $(CHECK_SHARED) $(wildcard scripts/clock_skew.tcl scripts/stagger.tcl) constraints/func.sdc constraints/shift.sdc
 	@rm -f $@
 	@check=$(basename $*); corner=$(subst .,,$(suffix $*)); \
 	mode=$$(echo '$(CLOCK_CHECKS)' | tr ' ' '\n' | grep "^$$check:" | cut -d: -f2); \
@@ -208,7 +210,7 @@ FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 .PHONY: floorplan-check floorplan-check-test
 floorplan-check: $(FLOW_DIR)/1_floorplan.layout.checked $(FLOW_DIR)/2_place.layout.checked
 
-$(FLOW_DIR)/%.layout.checked: $(FLOW_DIR)/%.odb $(FLOORPLAN_CHECK) $(FLOW_SCRIPTS)/settings.tcl
+$(FLOW_DIR)/%.layout.checked: $(FLOW_DIR)/%.odb $(FLOORPLAN_CHECK) $(CHECK_SHARED) $(FLOW_SCRIPTS)/settings.tcl
 	@echo "floorplan and scan check: $*"
 	@rm -f $@
 	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LAYOUT=$< $(LAYPNR) -no_splash -log $(FLOW_DIR)/$*.layout.log \
