@@ -49,7 +49,7 @@ signoff-shift: final
 # power settings for sign-off, from the floorplan's bump feed points
 .PHONY: power-config
 power-config: $(FLOORPLAN_DB)
-	tclsh scripts/power_config.tcl $(FLOW_DIR)/1_floorplan.sources.toml signoff
+	tclsh scripts/power_config.tcl $(FLOW_DIR)/1_floorplan.sources.toml signoff $(PLATFORM_DIR)
 
 # continuous integration
 .PHONY: ci

@@ -33,11 +33,14 @@ add_pdn_stripe -grid sram -layer M5 -width [dict get $macro_strap_m5 width] \
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
-pdngen
+# Rows cut short by a macro's halo can end past the last M5 strap that reaches them; short straps
+# there feed those rail ends from both sides.
+pdngen -feed_rail_ends
 
 # bump feed points
 # Bumps of each rail stand 50 um apart, the two rails offset by half a pitch in both directions and the
-# array centred on the die. Each bump feeds the M9 straps of its own net under its footprint.
+# array centred on the die. Each bump feeds every M9 strap of its own net under its footprint, over the
+# footprint's whole length: one feed point for each feed_point_step of it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -65,8 +68,9 @@ foreach net {VDD VSS} shift {0.0 0.5} {
                 if {abs($strap_x - $bump_x) > $bump_footprint / 2.0} {
                     continue
                 }
-                foreach offset {-0.25 0.0 0.25} {
-                    set y [expr {$bump_y + $offset * $bump_footprint}]
+                set steps [expr {int(round($bump_footprint / $feed_point_step))}]
+                for {set step 0} {$step < $steps} {incr step} {
+                    set y [expr {$bump_y - $bump_footprint / 2.0 + ($step + 0.5) * $feed_point_step}]
                     if {$y >= [$core yMin] / double($dbu) && $y <= [$core yMax] / double($dbu)} {
                         lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
                     }

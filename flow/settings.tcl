@@ -59,12 +59,18 @@ set south_clock_gap 6.0
 set south_pin_pitch 0.4
 
 # power grid
+# Widths and pitches come from the plan's static-drop budget (Power grid and IR drop). The functional
+# workload draws about 60 mW (95 mA at the slow corner's 0.63 V) from a 231 x 116 um block, and the
+# drop at its own power must stay within 2.4%, 15 mV. M5 and M6 straps every 5.4 um keep the run along
+# each rail and each macro's M5 straps short; M7 every 5.4 um is cheap, since the signals use under a
+# quarter of its tracks. M8 and M9 carry no signals: straps at the deck's largest width (2 um) every
+# 6.25 um cover 64% of each layer, and every bump footprint holds two or three straps of its own net.
 set rail_width 0.018
-set strap_m5 {width 0.12 spacing 0.312 pitch 10.8 offset 2.7}
-set strap_m6 {width 0.288 spacing 0.384 pitch 10.8 offset 2.7}
-set strap_m7 {width 0.544 spacing 0.544 pitch 10.8 offset 5.4}
-set strap_m8 {width 1.6 spacing 4.65 pitch 12.5 offset 2.0}
-set strap_m9 {width 1.6 spacing 4.65 pitch 12.5 offset 2.0}
+set strap_m5 {width 0.12 spacing 0.312 pitch 5.4 offset 2.7}
+set strap_m6 {width 0.288 spacing 0.384 pitch 5.4 offset 2.7}
+set strap_m7 {width 0.544 spacing 0.544 pitch 5.4 offset 2.7}
+set strap_m8 {width 2.0 spacing 1.125 pitch 6.25 offset 2.0}
+set strap_m9 {width 2.0 spacing 1.125 pitch 6.25 offset 2.0}
 set macro_strap_m5 {width 0.12 spacing 0.312 pitch 2.16 offset 0.54}
 set sram_grid_halo 0.5
 set cut_pitch_m6_m7 0.078
@@ -72,6 +78,8 @@ set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
 set bump_pitch 50.0
 set bump_footprint 16.0
+# feed points along each M9 strap under a bump, one for each 2 um of the footprint
+set feed_point_step 2.0
 
 # placement
 set signal_layers M2-M7
