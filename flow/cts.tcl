@@ -28,9 +28,10 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 
 # sram clock pins onto the register tree
-# Each sram clock pin gets a buffer of its own, a copy of the nearest ungated leaf buffer of the same
-# root driven from that leaf's input, so that the sram is clocked with the flops and the leaf keeps
-# its load.
+# Each sram clock pin gets a buffer of its own beside the nearest ungated leaf buffer of the same root,
+# driven from that leaf's input, so that the sram is clocked with the flops and the leaf keeps its
+# load. The buffer is the strongest of the tree's, since a copy of a small leaf drove the 25 fF clock
+# pin up to 35 ps after the flops.
 proc root_of {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         set driver "NULL"
@@ -88,7 +89,7 @@ foreach {iterm net} $sram_clocks {
         continue
     }
     set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_leaf"
-    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] $name]
     set leaf_net [odb::dbNet_create $block "${name}_clock"]
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
     [$buffer findITerm Y] connect $leaf_net

@@ -95,6 +95,7 @@ set sram_clock_pins {clk rclk wclk}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew 30
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set root_scan_pin B1
 set root_delay_buffer BUFx2_ASAP7_75t_R
 set root_delay_guess 15.0
