@@ -28,11 +28,11 @@ FLOW_SDC := constraints/func.sdc
 # sign-off
 .PHONY: signoff-bench signoff-early signoff signoff-shift
 
-# mutants joined once every bench run passed
-BENCH_CHECKS := lock,design,bench,mutants
+# the bench on the RTL, its coverage and the mutants, in a folder of their own
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 signoff-bench:
-	signoff run $(CONFIG) -j $(THREADS) --only $(BENCH_CHECKS)
+	signoff run $(CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF)
