@@ -23,6 +23,7 @@ FLOW_SDC := constraints/func.sdc
 
 -include tools/flow.mk
 -include tools/sim.mk
+-include tools/views.mk
 -include model/model.mk
 
 # sign-off
@@ -37,11 +38,15 @@ signoff-bench:
 signoff-early: $(PLACED_DEF)
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF)
 
-# both workload variants, then the clock measurements of the routed layout
+# both workload variants, then the project's own measurements of the routed layout: clocks, the scan
+# groups and chains, and the hand-off views
 signoff: final
 	signoff run $(CONFIG) -j $(THREADS); func=$$?; \
 	signoff run $(CONFIG) -j $(THREADS) -D workload=shift; shift=$$?; \
-	$(MAKE) clock-checks && test $$func -eq 0 -a $$shift -eq 0
+	$(MAKE) clock-checks final-check views-check && test $$func -eq 0 -a $$shift -eq 0
+
+.PHONY: final-check
+final-check: $(FLOW_DIR)/6_final.layout.checked
 
 signoff-shift: final
 	signoff run $(CONFIG) -j $(THREADS) -D workload=shift
@@ -53,7 +58,8 @@ power-config: $(FLOORPLAN_DB)
 
 # continuous integration
 .PHONY: ci
-ci: signoff-bench placed-checks equivalence signoff-early floorplan-check floorplan-check-test
+ci: signoff-bench placed-checks equivalence signoff-early floorplan-check floorplan-check-test \
+	scan-check-test clock-checks-test views-check-test
 
 .PHONY: clean
 clean:

@@ -36,7 +36,11 @@ set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize*
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The input drivers are left out of the block's timing model, which would add the clock port's driver
+# to every arc. Sign-off and the flow keep them.
+if {![info exists ::model_without_drivers]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [concat $traversal_outputs $bus_outputs [get_ports scan_out*]]
 set_load 8 [concat $south_outputs $ahb_outputs]
 

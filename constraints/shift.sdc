@@ -37,7 +37,11 @@ foreach clock {scan_clk shift_g0 shift_g1 shift_g2 shift_g3} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The input drivers are left out of the block's timing model, which would add the clock port's driver
+# to every arc. Sign-off and the flow keep them.
+if {![info exists ::model_without_drivers]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [get_ports {scan_out* tp*_req_ready tp*_rsp_valid tp*_rsp_ray* tp*_rsp_pa* tp*_rsp_status* nd_out*}]
 set_load 8 [get_ports {axi_arvalid axi_arid* axi_araddr* axi_rready flt_valid flt_data* ahb_hreadyout ahb_hresp ahb_hrdata*}]
 
