@@ -5,7 +5,8 @@ module tlb_delay_line (
 );
 
   // cells 1 to 3 give one step at the slow corner and cells 1 to 6 one step at the fast corner,
-  // both about 250 ps on the rising edge with the two mux levels. Trim 1 and 2 cover corners between.
+  // both about 255 ps on the rising edge with the two mux levels and their wires. Trim 1 and 2 cover
+  // corners between.
   logic [6:0] tap;
   logic trim_low_n;
   logic trim_high_n;
@@ -24,7 +25,7 @@ module tlb_delay_line (
     .Y(tap[2])
   );
 
-  HB2xp67_ASAP7_75t_R u_delay_3 (
+  HB1xp67_ASAP7_75t_R u_delay_3 (
     .A(tap[2]),
     .Y(tap[3])
   );
