@@ -1,6 +1,8 @@
 name = "sandpiper_tlb-$workload"
 include = ["signoff/sandpiper_tlb.limits.toml", "signoff/workload_$workload.limits.toml", "signoff/power_$workload.toml"]
 design = "design.json"
+# the timing audit walks every port and exception in both modes, which takes about an hour here
+patience = 2
 
 [vars]
 workload = "func"
