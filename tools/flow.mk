@@ -213,7 +213,8 @@ floorplan-check: $(FLOW_DIR)/1_floorplan.layout.checked $(FLOW_DIR)/2_place.layo
 $(FLOW_DIR)/%.layout.checked: $(FLOW_DIR)/%.odb $(FLOORPLAN_CHECK) $(CHECK_SHARED) $(FLOW_SCRIPTS)/settings.tcl
 	@echo "floorplan and scan check: $*"
 	@rm -f $@
-	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LAYOUT=$< $(LAYPNR) -no_splash -log $(FLOW_DIR)/$*.layout.log \
+	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LAYOUT=$< CHECK_SCAN_MAP=$(FLOW_DIR)/$*.scan_map.txt \
+		$(LAYPNR) -no_splash -log $(FLOW_DIR)/$*.layout.log \
 		-exit $(FLOORPLAN_CHECK) > /dev/null 2>&1; status=$$?; \
 		grep -E '^(FAIL|NA) ' $(FLOW_DIR)/$*.layout.log; \
 		test $$status -eq 0 && ! grep -q '^FAIL ' $(FLOW_DIR)/$*.layout.log

@@ -9,7 +9,8 @@ VIEW_MODES := func shift
 VIEW_CORNERS := ss ff
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
 VIEW_FILES := $(VIEW_LIBS) $(VIEW_LIBS:.lib=.sdc) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef) \
-	$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds
+	$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pins.txt $(VIEWS_DIR)/$(TOP).gds \
+	$(VIEWS_DIR)/$(TOP).scan_map.txt
 
 # $(call view_session,MODE,CORNER,VIEWS WRITTEN ONCE)
 define view_session
@@ -28,9 +29,9 @@ endef
 .PHONY: views views-check views-check-test
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/$(TOP)_func_ss.lib $(VIEWS_DIR)/$(TOP)_func_ss.sdc $(VIEWS_DIR)/$(TOP)_ss.spef $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: \
-		$(VIEW_INPUTS) constraints/func.sdc
-	$(call view_session,func,ss,spef lef netlist)
+$(VIEWS_DIR)/$(TOP)_func_ss.lib $(VIEWS_DIR)/$(TOP)_func_ss.sdc $(VIEWS_DIR)/$(TOP)_ss.spef $(VIEWS_DIR)/$(TOP).lef \
+		$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pins.txt &: $(VIEW_INPUTS) constraints/func.sdc
+	$(call view_session,func,ss,spef lef netlist pins)
 
 $(VIEWS_DIR)/$(TOP)_func_ff.lib $(VIEWS_DIR)/$(TOP)_func_ff.sdc $(VIEWS_DIR)/$(TOP)_ff.spef &: $(VIEW_INPUTS) constraints/func.sdc
 	$(call view_session,func,ff,spef)
@@ -44,6 +45,11 @@ $(VIEW_LAYOUT).odb: $(FINAL_DEF) ;
 $(VIEWS_DIR)/$(TOP).gds: $(VIEW_LAYOUT).odb
 	@mkdir -p $(VIEWS_DIR)
 	cp $(VIEW_LAYOUT).gds $@
+
+# the scan group map comes from the chains traced on the final layout by its check
+$(VIEWS_DIR)/$(TOP).scan_map.txt: $(VIEW_LAYOUT).layout.checked
+	@mkdir -p $(VIEWS_DIR)
+	cp $(VIEW_LAYOUT).scan_map.txt $@
 
 # liberty checks: every port, the clocks, and a faster fast corner
 VIEW_CHECK = python3 scripts/check_views.py --top $(TOP) --constraints constraints --corners $(VIEW_CORNERS) --output tp0_rsp_valid
