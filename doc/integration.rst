@@ -12,33 +12,55 @@ floorplan and clocking in *Sandpiper-TLB plan*.
 Views
 -----
 
-The Makefile builds every view from the final routed database.
+``make views`` builds every view from the final routed database into
+``build/views``. Each timing view is written in a session with one corner
+loaded, since with two the fast view takes the slow clock arrivals.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
-     - full layout with the eleven macros merged
+     - ``sandpiper_tlb.gds``
+     - full layout with the standard cells merged; the eleven sram macros are
+       placed as empty cells of their own names
    * - LEF
-     - outline, pins with their layers, routing obstructions over the block on
-       M1 to M7, power pins on M9
+     - ``sandpiper_tlb.lef``
+     - outline, signal pins with their layers, obstructions over the whole
+       block on every layer, VDD and VSS pins on the M9 straps
    * - Liberty
-     - timing model for ``func`` and for ``shift``, at SS (0.63 V, 100 C) and FF
+     - ``sandpiper_tlb_{func,shift}_{ss,ff}.lib``
+     - timing model for each mode at SS (0.63 V, 100 C) and FF, written without
+       input driving cells, so the chip's own drivers are added once
    * - Netlist
+     - ``sandpiper_tlb.v``
      - final Verilog netlist with the scan chains stitched
    * - SPEF
-     - parasitics extracted from the routed layout
+     - ``sandpiper_tlb_{ss,ff}.spef``
+     - parasitics of the routed layout; the kit's extraction rules have one
+       model, so both corners carry the same values
    * - SDC
-     - one constraint set for each mode, ``func`` and ``shift``
+     - ``sandpiper_tlb_{func,shift}_{ss,ff}.sdc``
+     - the constraints as applied for each mode and corner, with ``scan_trim``
+       at the corner's setting
    * - Pin order
-     - side, layer and position of every pin
+     - ``sandpiper_tlb.pins.txt``
+     - edge, layer and centre of every signal pin, edges in the order north,
+       east, south, west
    * - Scan group map
-     - the chain and position of every scan register and its shift-clock group
+     - ``sandpiper_tlb.scan_map.txt``
+     - the shift-clock group, chain and position of every scan register, traced
+       on the final layout
 
-The block is signed off for setup and hold in both modes at SS and FF, for DRC
-and LVS, and for static IR drop from its own bump feed points.
+``make views-check`` reads each Liberty file and fails unless it holds every
+port of the netlist, marks the clock ports as clocks and gives a faster
+clock-to-output at FF than at SS. The timing models leave out the exceptions
+that use ``-to`` or ``-through`` (the bound and false path on ``scan_out``), so
+they can be tighter than the SDC there.
+
+The block's sign-off status and figures are in the README.
 
 Pins
 ----
@@ -181,9 +203,9 @@ Power
 -----
 
 VDD and VSS are fed from the chip's bump array, at 50 um pitch for each rail,
-over the block. The block's own grid reaches M9 under the bumps. The LEF
-obstructs M1 to M7 over the whole block and M8 and M9 carry only power, so no
-signal of the chip is routed over the block.
+over the block. The block's own grid reaches M9 under the bumps, with 2 um M9
+straps of each net every 6.25 um. The LEF obstructs every layer over the whole
+block, so no signal of the chip is routed over it.
 
 The block's IR-drop limits are measured from the bump footprints on M9. They are
 2.4% for the functional workload at its own power (3% at 1.25 times it) and 3%

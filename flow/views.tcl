@@ -53,3 +53,36 @@ if {"lef" in $extras} {
 if {"netlist" in $extras} {
     write_verilog -remove_cells [concat $fill_cells $tap_cell] $views/${design_top}.v
 }
+
+# pin order
+# Each signal pin with its edge, layer and centre in um, edges in order around the block.
+if {"pins" in $extras} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set rows {}
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                set distances [list north [expr {[$die yMax] - $y}] east [expr {[$die xMax] - $x}] \
+                    south [expr {$y - [$die yMin]}] west [expr {$x - [$die xMin]}]]
+                set edge [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+                set along [expr {$edge in {north south} ? $x : $y}]
+                lappend rows [list [lsearch {north east south west} $edge] $along $edge [$bterm getName] \
+                    [[$box getTechLayer] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            }
+        }
+    }
+    set stream [open $views/${design_top}.pins.txt w]
+    puts $stream "# pin edge layer x_um y_um"
+    foreach row [lsort -integer -index 0 [lsort -integer -index 1 $rows]] {
+        lassign $row order along edge name layer x y
+        puts $stream [format "%s %s %s %.3f %.3f" $name $edge $layer $x $y]
+    }
+    close $stream
+}

@@ -452,6 +452,7 @@ if {$flops eq {} || $stitched == 0} {
     set chain_faults {}
     set members {}
     set spans {}
+    set map_lines [list "# instance group chain position"]
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set bterm [$block findBTerm "scan_in\[$chain\]"]
         set step [list open ""]
@@ -465,6 +466,7 @@ if {$flops eq {} || $stitched == 0} {
             set inst [lindex $step 1]
             incr length
             set group [clock_group $inst]
+            lappend map_lines "[$inst getName] $group $chain [expr {$length - 1}]"
             dict incr members $group
             dict set groups $group 1
             set x [[$inst getBBox] xMin]
@@ -485,6 +487,12 @@ if {$flops eq {} || $stitched == 0} {
         if {[dict size $groups] != 1 || [dict exists $groups -1]} {
             lappend faults "chain $chain spans groups [dict keys $groups]"
         }
+    }
+    # scan group map for the pattern generator
+    if {[info exists ::env(CHECK_SCAN_MAP)]} {
+        set stream [open $::env(CHECK_SCAN_MAP) w]
+        puts $stream [join $map_lines \n]
+        close $stream
     }
     set shortest [tcl::mathfunc::min {*}$lengths]
     set longest [tcl::mathfunc::max {*}$lengths]
