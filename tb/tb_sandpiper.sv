@@ -1783,6 +1783,10 @@ module tb_sandpiper;
     page_t page;
     page_t held[14];
     page_t removed[$];
+    page_t twin[14];
+    page_t banked[PORTS];
+    page_t slow[PORTS];
+    longint reads_before;
     bit done;
     watchdog_ns = 150000.0;
     start_up(16'h000E);
@@ -1956,6 +1960,54 @@ module tb_sandpiper;
       send(p, page.va + (48'(p) << 12) + 48'h40, 1);
       send((p + 1) % PORTS, page.va + (48'(p) << 12) + 48'h80, 1);
     end
+    drain(5000);
+
+    // seven pages each mapped in contexts 1 and 2 fill every micro-TLB, and each of the fourteen is
+    // invalidated in turn, so every entry sees its page invalidated in the other context
+    phase("a page invalidation leaves the same page of the other context in every micro-TLB entry");
+    set_ready(READY_ALWAYS, 100);
+    for (int j = 0; j < 7; j++) begin
+      twin[j] = map_page(1, va_of(12, 0, 0, j), PAGE_4K);
+      twin[7 + j] = map_page(2, va_of(12, 0, 0, j), PAGE_4K);
+    end
+    command_retry(OP_INV_ALL, 0, 0);
+    removed.delete();
+    for (int n = 0; n < 14; n++) removed.push_back(twin[n]);
+    check_held(twin, removed);
+    for (int n = 0; n < 14; n++) begin
+      removed.delete();
+      removed.push_back(twin[n]);
+      command_retry(OP_INV_PAGE, twin[n].ctx, twin[n].va[47:12]);
+      check_held(twin, removed);
+    end
+
+    // slow descriptor reads keep the walks of four other pages in flight, so the invalidation drains
+    // for a few hundred cycles while port p asks again and again for the page of bank p it has just lost
+    phase("main-TLB lookups wait while an invalidation drains the walks in flight");
+    set_ready(READY_RANDOM, 80);
+    for (int p = 0; p < PORTS; p++) begin
+      banked[p] = map_page(1, va_of(13, 0, 0, 8 + p), PAGE_4K);
+      slow[p] = map_page(1, va_of(14 + p, 0, 0, 0), PAGE_4K);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      send_page(p, banked[p]);
+      pool[p].delete();
+      pool[p].push_back(banked[p]);
+    end
+    drain(3000);
+    read_latency_min = 300;
+    read_latency_max = 300;
+    reads_before = ar_count;
+    for (int p = 0; p < PORTS; p++) send_page(p, slow[p]);
+    for (int i = 0; i < 200 && ar_count - reads_before < PORTS; i++) @(posedge clk);
+    if (ar_count - reads_before < PORTS) fail($sformatf("%0d of four walks started", ar_count - reads_before));
+    read_latency_min = 6;
+    read_latency_max = 14;
+    for (int p = 0; p < PORTS; p++) remap(banked[p]);
+    generators(1);
+    command_retry(OP_INV_CTX, 1, 0);
+    wait_cycles(300);
+    generators(0);
     drain(5000);
   endtask
 
@@ -2440,7 +2492,8 @@ module tb_sandpiper;
   //   workload          power load: hits on every port, walkers busy, bus toggling
   //   shift             scan shift with random data, then reset from the shifted state
   //   faults            every fault cause, resume, abort, stalled fault channel, full replay queue, bus errors, registers
-  //   invalidate        remaps under traffic, invalidation by page, context and all, large pages, micro-TLB entries kept
+  //   invalidate        remaps under traffic, invalidation by page, context and all, large pages, micro-TLB entries kept,
+  //                     lookups held while walks drain
   //   collide           hits against main-TLB returns, slow rsp_ready, latency bound, merged misses, walk-cache reuse
   //   random            mixed traffic, back-pressure on every ready, reordered reads, errors, software commands
   //   resets            each reset alone and together, minimum lengths, command crossings, release races
