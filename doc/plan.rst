@@ -658,116 +658,67 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Signal routing uses M1 to M7. M8 and M9 carry power only. The bumps of each rail
-are 50 um apart over the block and are the feed points for the IR analysis, at
-their footprint on M9. The drop is judged at SS (0.63 V). The functional load is
-judged at 1.25 times its power, so its limit at its own power is 3% / 1.25 =
-2.4% (15.1 mV). The shift limit is 3% (18.9 mV).
+are 50 um apart over the block, the two rails offset by half a pitch in both
+directions and the array centred on the die, which puts 15 VDD and 8 VSS bumps
+over it. Each bump is a 16 um square and feeds every M9 strap of its own net
+under it. The drop is judged at SS (0.63 V). The functional load is judged at
+1.25 times its power, so its limit at its own power is 3% / 1.25 = 2.4%
+(15.1 mV). The shift limit is 3% (18.9 mV).
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - Direction
-     - Use
+     - Straps of each net
    * - M1, M2
      - horizontal
-     - rails on every row boundary
-   * - M3
-     - vertical
-     - straps under each M7 strap, joining the rails of one net
+     - 0.018 um rails on every row boundary
    * - M5
      - vertical
-     - straps over the macros, joining their M4 power pins
+     - 0.12 um every 5.4 um; over each sram 0.12 um every 2.16 um, joining its
+       M4 supply bars
+   * - M6
+     - horizontal
+     - 0.288 um every 5.4 um
    * - M7
      - vertical
-     - 0.288 um straps, one per net every 10.8 um
+     - 0.544 um every 5.4 um
    * - M8, M9
      - horizontal, vertical
-     - 2.0 um straps, one per net every 6.0 um (2.0 um metal and 1.0 um space
-       for each net)
+     - 2.0 um every 6.25 um (the deck's widest M8 and M9 wire)
 
-M4 and M6 carry no straps, to keep their tracks for the bus and the crossbar.
-Their only power shapes are the landing pads of the via stacks from M3 to M7,
-placed every 2.16 um along each strap. A pad of each net every 2.16 um closes
-one M4 track in 45 (4%) and one M6 track in 34 (6%) for wires that cross the
-block.
+Short M5 straps feed the ends of rows that a macro's halo cuts short past the
+last regular strap. The straps close about 11% of the M5 tracks and 19% of the M6
+tracks. The bus and the crossbar used up to 57% of M6 in a 5.4 um band and the
+signals under a quarter of M7, and the router found room with no overflow.
 
-The first-order estimate below takes sheet resistances from the per-micron
-figures of the platform's parasitic settings times the minimum width (M1
-1.27, M2 0.83, M7 0.40 ohm per square). The platform gives none for M8 and M9,
-which are taken as M7. The power figures are estimates, and the SRAM figures
-are the requirements' (3.0 mW accessed every cycle, 0.3 mW deselected).
+The sram power is the specification's: 3.0 mW for a macro accessed every cycle
+and 0.3 mW deselected. The kit's Liberty charges each clock edge of a macro
+whether or not it is enabled, which gives 3.09 mW for a single-clock macro at
+clk and 0.67 mW at scan_clk (6.05 and 1.21 mW for the two-clock register file).
+That is at least the specification's figure in both workloads, so sign-off
+counts the Liberty's power and adds nothing. The figures are estimates.
 
-.. list-table:: Power at 1x, estimate
+.. list-table:: Power at 1x, sign-off runs signoff_func_final and signoff_shift_final
    :header-rows: 1
 
    * - Part
-     - Assumption
      - func (mW)
      - shift (mW)
-   * - SRAMs
-     - 11 macros, all accessed every cycle in func, all deselected in shift
-     - 33.0
-     - 3.3
-   * - Flops
-     - 11,000 flops, 0.48 fJ a cycle in the clock pin (SS Liberty), 0.45 fF of
-       pin and as much again of tree. In shift half the outputs also switch,
-       1.0 fJ and 1.5 fF each.
-     - 10.1
-     - 3.6
-   * - Other cells
-     - 35,000 cells of 1.5 fF switched, 0.1 rising transitions a cycle in
-       func and 0.25 in shift
-     - 2.3
-     - 1.0
-   * - Pass-through wires
-     - 544 bits of 50 fF, 0.25 rising transitions a cycle
-     - 3.0
-     - 0.5
-   * - Total
-     - leakage not included
-     - 48.4
-     - 8.5
+   * - SRAMs, Liberty at the workload's clock
+     - 37.0
+     - 7.9
+   * - Logic, clock trees and leakage
+     - 24.5
+     - see the README
 
-In shift the clock is 200 MHz against 1.1 GHz and the SRAMs are deselected, so
-the functional load sets the grid. Each rail carries 48.4 / 0.63 = 77 mA, or
-8.5 mA for each of the 22,472 / 2,500 = 9 bump cells of 50 x 50 um. The worst
-cell holds the walk cache and the replay queue, 3 x 3.0 / 0.63 = 14.3 mA, plus
-1.2 mA of logic around them, 15.5 mA in all.
-
-The M8 and M9 straps form a mesh of 0.40 x 6.0 / 2.0 = 1.2 ohm per square. A cell
-that draws its current I evenly over a disk of the same area (radius 28.2 um),
-fed at its centre over a radius of 1 um, drops
-I x 1.2 / 2 pi x (ln 28.2 - 0.5) = I x 0.54 ohm at its edge. Below M8, the M1 and
-M2 rails in parallel (28 ohm/um) carry 0.37 uA/um between M3 straps 10.8 um
-apart, which drops 28 x 0.37 uA x 10.8 x 10.8 / 8 = 0.15 mV. A via stack from M3
-to M7 carries 1.36 uA/um2 x 10.8 x 2.16 um2 = 32 uA through 49 ohm of single
-cuts, so the stacks use four cuts a level and drop 0.4 mV. With M7 and the V2
-cuts the levels below M8 drop about 0.7 mV, taken as 1.5 mV to cover local hot
-spots.
-
-.. list-table:: Static drop, estimate
-   :header-rows: 1
-
-   * - Load
-     - Worst bump cell
-     - Drop
-     - Limit
-   * - func, average cell
-     - 8.5 mA x 0.54 ohm + 1.5 mV
-     - 6.2 mV (1.0%)
-     - 15.1 mV (2.4%)
-   * - func, walk-cache cell
-     - 15.5 mA x 0.54 ohm + 1.5 mV
-     - 9.9 mV (1.6%)
-     - 15.1 mV (2.4%)
-   * - shift, walk-cache cell
-     - 1.8 mA x 0.54 ohm + 1.5 mV
-     - 2.5 mV (0.4%)
-     - 18.9 mV (3%)
-
-The IR runs replace these figures with the analysis of the routed layout, using
-the activity of the workload and shift runs of the testbench.
+The first grid (M7 straps every 10.8 um, 1.6 um M8 and M9 straps every
+12.5 um, three feed points on one strap a bump) dropped about 3.5% at this
+power, spread over every level of the grid (run grid_drop_layers). The grid
+above comes from that analysis. On the routed layout the sign-off measured
+1.39% on VDD and 1.21% on VSS in the functional workload at 61.5 mW (run
+signoff_func_final); the shift figures stand in the README.
 
 Implementation targets
 ----------------------
@@ -790,3 +741,16 @@ Implementation targets
        within 10% at SS and FF
    * - Static IR drop
      - 3% a rail for each workload, the functional one at 1.25 times its power
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fce63c2, the last RTL change, which shortened the
+stagger delay lines by one cell at the slow corner. The frozen floorplan has a
+die of 231.12 x 115.56 um (26,708 um2), a core 1.08 um inside it on every side,
+and a starting utilization of 52.25% of the core (8,930 um2 of cells and
+4,528 um2 of macros, from the synthesized netlist of 50,580 cells). The die
+size stands as a goal of the sign-off configuration.
+
+After the freeze, an RTL change needs a reason from a sign-off report, a review
+finding or a failing test, named in its commit.

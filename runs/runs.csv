@@ -16,3 +16,9 @@ route_final,2026-12-25,4ab262e,route,28.7,0.0,7.8,0,0,15044,65330,extracted; glo
 electrical_fix,2026-12-25,a072928-dirty,final,18.1,0.0,6.2,0,,15134,,port buffers kept from repair; scan_en repaired at 25% slew margin after the tree and on global routes; stagger and skew pass at SS and FF
 signoff_func_whole,2026-12-25,53c964b,signoff,,,,0,0,15044,65330,whole sign-off of route_final (func workload): slack 36/36; fails electrical (SE slew 260 pins; 261 ports unbuffered), ir (4.72% against 2.4), gatesim shift (bench polarity), structure and crossings (configuration); timing audit unfinished after 65 min
 signoff_struct,2026-12-25,551240c,signoff,,,,,,,,structure and crossings pass after the allowed ports and the base-write flag were listed
+grid_drop_layers,2026-12-25,cdd992e,route,,,,,,,,router's static drop analysis of route_final with the sign-off's instance power (57 mW): VSS 3.48% VDD 3.26%; layer groups and grid variants in power_grid.rst
+route_grid,2026-12-25,a6746c8,final,17.0,0.0,9.6,0,0,15137,,M5-M7 straps every 5.4 um and 2.0 um M8/M9 straps every 6.25 um; drop analysis 1.29% VSS 1.23% VDD; skew 55.0 ps at SS from the bank 3 way 0 sram clock
+route_sram_clock,2026-12-25,7c9fcbe,final,23.8,0.0,10.2,0,0,,,sram clock buffers BUFx12f; skew 33.7/23.7 ps SS/FF; stagger SS 271.1/256.6/287.2 (third step missed)
+route_delay_line,2026-12-25,fce63c2,final,18.6,0.0,8.6,0,0,15081,65340,delay lines a cell shorter; stagger SS 241.7/256.5/253.3 FF 256.4/266.3/258.1; skew 28.6/19.1 ps; 24 chains 584-608 (1.041); groups 24.71-25.68%; SLVT 2.1%
+mutant_tests,2026-12-25,4c4e3e7-dirty,signoff,,,,,,,,mutants with the two new invalidate phases: all 30/30 caught; control 17/20 (92 96 106 equivalent at the ports); see mutant_tests.rst
+signoff_func_final,2026-12-25,4c4e3e7,signoff,25.9,,8.8,0,0,10447,,whole sign-off of route_delay_line (func): 27 checks pass; sdc fails on the shift port budgets judged against the mean clock arrival; IR 1.39% VDD 1.21% VSS at 61.5 mW

@@ -48,11 +48,14 @@ name = "scan_*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# The tester's window counts from its scan_clk edge at the pin, whatever the staggered trees add behind
+# it, so the shift budgets are judged against the pin.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [1.5, 3.0]
 output_ns = [0.0, 1.0]
+against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
@@ -135,3 +138,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched during layout; the RTL leaves scan_in unread and scan_out low"
+
+# outline frozen with the rtl
+[[goal]]
+figure = "die_area_um2"
+value = "die_width_um * die_height_um"
+min = 26700
+max = 26716
