@@ -61,13 +61,64 @@ set_timing_derate -late -cell_delay 1.10 $typical_only
 # staggered edge, up to 750 ps plus its tree later, finds the data stable, and strobes every output
 # 1 ns before the next edge. In shift the functional inputs reach only D pins that scan_en deselects
 # and SRAM pins whose enable is held off, and the resets are held inactive, so this window needs no
-# exception.
+# exception. The window counts from the mean clock arrival of the group whose registers take or send
+# the port's data, so each port is timed against the group clocks of its registers, and against each
+# of them where it reaches several groups.
 set shifted_inputs [get_ports {scan_in* rst_n hresetn tp*_req_valid tp*_req_va* tp*_req_ray* tp*_req_ctx* tp*_rsp_ready nd_in* axi_arready axi_rvalid axi_rid* axi_rdata* axi_rresp* flt_ready ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set shifted_outputs [get_ports {scan_out* tp*_req_ready tp*_rsp_valid tp*_rsp_ray* tp*_rsp_pa* tp*_rsp_status* nd_out* axi_arvalid axi_arid* axi_araddr* axi_rready flt_valid flt_data* ahb_hreadyout ahb_hresp ahb_hrdata*}]
-set_input_delay -clock scan_clk -max 3000 $shifted_inputs
-set_input_delay -clock scan_clk -min 1500 $shifted_inputs
-set_output_delay -clock scan_clk -max 1000 $shifted_outputs
-set_output_delay -clock scan_clk -min 0 $shifted_outputs
+source /opt/signoff/sdc.tcl
+
+proc group_clocks {pins} {
+    set groups {}
+    foreach pin $pins {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} {
+            continue
+        }
+        foreach input [get_pins -quiet -of_objects $cell -filter "direction==input"] {
+            foreach clock [get_property -quiet $input clocks] {
+                if {[string match shift_g* [get_name $clock]]} {
+                    dict set groups [get_name $clock] 1
+                }
+            }
+        }
+    }
+    if {![dict size $groups]} {
+        return scan_clk
+    }
+    return [lsort [dict keys $groups]]
+}
+
+set group_references [dict create scan_clk [list -clock scan_clk]]
+foreach clock {shift_g0 shift_g1 shift_g2 shift_g3} {
+    dict set group_references $clock [at_mean_arrival $clock]
+}
+
+# the port patterns overlap (tp*_req_va* also names tp*_req_valid), so each port is taken once
+proc each_once {ports} {
+    set named {}
+    foreach port $ports {
+        dict set named [get_name $port] $port
+    }
+    return [dict values $named]
+}
+
+foreach port [each_once $shifted_inputs] {
+    set add {}
+    foreach clock [group_clocks [get_fanout -from $port -endpoints_only -flat]] {
+        set_input_delay {*}[dict get $group_references $clock] -max 3000 {*}$add $port
+        set_input_delay {*}[dict get $group_references $clock] -min 1500 {*}$add $port
+        set add -add_delay
+    }
+}
+foreach port [each_once $shifted_outputs] {
+    set add {}
+    foreach clock [group_clocks [get_fanin -to $port -startpoints_only -flat]] {
+        set_output_delay {*}[dict get $group_references $clock] -max 1000 {*}$add $port
+        set_output_delay {*}[dict get $group_references $clock] -min 0 {*}$add $port
+        set add -add_delay
+    }
+}
 
 # paths between groups
 # No chain crosses groups, so a path from one group clock to another ends on a D pin that scan_en
