@@ -48,14 +48,11 @@ name = "scan_*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# The tester's window counts from its scan_clk edge at the pin, whatever the staggered trees add behind
-# it, so the shift budgets are judged against the pin.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [1.5, 3.0]
 output_ns = [0.0, 1.0]
-against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
