@@ -70,7 +70,7 @@ $(BUILD)/trial/utlb_%/$(TOP).v: $(BUILD)/trial/utlb_%/inputs.sha256
 # Each stage lists the scripts that it sources, so that an edit of a later stage redoes nothing here.
 FLOW_DIR := $(BUILD)/flow
 FLOW_SCRIPTS := flow
-FLOW_STAGE_SCRIPTS := $(wildcard $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl place.tcl cts.tcl shift_hold.tcl route.tcl finish.tcl))
+FLOW_STAGE_SCRIPTS := $(wildcard $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl place.tcl cts.tcl shift_hold.tcl route.tcl eco.tcl finish.tcl views.tcl))
 FLOW_SHARED := $(filter-out $(FLOW_STAGE_SCRIPTS),$(wildcard $(FLOW_SCRIPTS)/*.tcl))
 FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl settings.tcl setup.tcl macros.tcl pdn.tcl pins.tcl scan_swap.tcl)
 PLACE_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,place.tcl settings.tcl setup.tcl scan.tcl)
@@ -138,12 +138,21 @@ $(FLOW_DIR)/5_route.sha256: $(SHIFT_DB) $(FLOW_SCRIPTS)/route.tcl $(FLOW_SHARED)
 $(ROUTED_DB) $(FLOW_DIR)/5_route.def &: $(FLOW_DIR)/5_route.sha256
 	$(call run_stage,$(FLOW_SCRIPTS)/route.tcl,$(SHIFT_DB),$(FLOW_DIR)/5_route)
 
-$(FLOW_DIR)/6_final.sha256: $(ROUTED_DB) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py $(FLOW_SHARED) $(FLOW_SDC) FORCE
-	$(call stamp,$@,$(ROUTED_DB) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py $(FLOW_SHARED) $(FLOW_SDC),$(FLOW_SETTINGS))
+# slew repair on the extracted routes, an ECO of the routed database
+ECO_DB := $(FLOW_DIR)/5_eco.odb
+
+$(FLOW_DIR)/5_eco.sha256: $(ROUTED_DB) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SHARED) $(FLOW_SDC) FORCE
+	$(call stamp,$@,$(ROUTED_DB) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SHARED) $(FLOW_SDC),$(FLOW_SETTINGS))
+
+$(ECO_DB) $(FLOW_DIR)/5_eco.def &: $(FLOW_DIR)/5_eco.sha256
+	$(call run_stage,$(FLOW_SCRIPTS)/eco.tcl,$(ROUTED_DB),$(FLOW_DIR)/5_eco)
+
+$(FLOW_DIR)/6_final.sha256: $(ECO_DB) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py $(FLOW_SHARED) $(FLOW_SDC) FORCE
+	$(call stamp,$@,$(ECO_DB) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py $(FLOW_SHARED) $(FLOW_SDC),$(FLOW_SETTINGS))
 
 $(FINAL_GDS) $(FINAL_DEF) &: $(FLOW_DIR)/6_final.sha256
 	@rm -f $(FINAL_GDS)
-	$(call run_stage,$(FLOW_SCRIPTS)/finish.tcl,$(ROUTED_DB),$(FLOW_DIR)/6_final)
+	$(call run_stage,$(FLOW_SCRIPTS)/finish.tcl,$(ECO_DB),$(FLOW_DIR)/6_final)
 	@test -s $(FINAL_GDS)
 
 # picture of the routed layout, reduced to 64 colours to stay small for the readme
