@@ -3,7 +3,9 @@ Sandpiper-TLB design review
 
 The plan was reviewed twice against the requirements by working concrete cases
 through it, and every finding below (R from the first review, S from the second)
-was fixed in *Sandpiper-TLB plan*.
+was fixed in *Sandpiper-TLB plan*. A third review (T) covered the power grid,
+the stagger, the shift port constraints and the freeze statement after the
+layout changes, by arithmetic on the plan and the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +166,38 @@ was fixed in *Sandpiper-TLB plan*.
        and the waiting response has loaded.
      - ``+test=random`` with ``tpN_rsp_ready`` on alternate cycles and
        continuous hits. ``+test=utlb_hit_rate``.
+   * - T1
+     - The shift SDC counts each port's window from the mean clock arrival of
+       its group, 250 ps a group plus the tree after scan_clk at the pin. A
+       group 3 output with 400 ps of tree is then required 1,150 ps later
+       than the tester's strobe, and input hold is eased by as much.
+     - medium
+     - No change at the block. The sign-off counts every port budget from the
+       mean clock arrival at the port's registers, and the locked budgets can't
+       be moved to the pin. The chip's shift timing uses the block's shift
+       Liberty models, which carry the stagger, against the tester's edge.
+       Setup slack in shift is over 600 ps at SS.
+     - Timing sign-off in shift (sdc, slack). Integration notes, Scan.
+   * - T2
+     - The plan gave a slow-corner step of three HB4xp67 cells, 264 ps, with
+       11 ps left for the tap select, and the freeze fixed the RTL on it.
+     - medium
+     - The plan described an earlier line. The built line is HB3xp67,
+       HB3xp67, HB1xp67 at SS, measured on the routed layout at 240.8 to
+       258.3 ps before the freeze; the plan now gives the built cells.
+     - ``make clock-checks`` (run route_eco).
+   * - T3
+     - The bus track budget charged the grid 4% of M4 and 6% of M6, but the
+       built grid has no M4 straps outside the macros and takes 19% of M6,
+       so M6 in the macro bands is 52% used, and 28% of M5 over each sram.
+     - low
+     - The plan carries the built grid's costs. The router found room with no
+       overflow.
+     - Global-route congestion report, router violations (run route_eco).
+   * - T4
+     - The freeze statement's cells and macros (13,458 um2) give 51.83% of the
+       25,964 um2 core, not 52.25%.
+     - low
+     - The statement names the 108 um2 that the floorplan adds with its tap
+       cells and scan flops.
+     - Floorplan check, utilization (``make floorplan-check``).

@@ -362,41 +362,38 @@ The fabric root ``u_fabric_root`` selects ``hclk`` or the scan clock of group 0,
 and fabric flops count in group 0. In ``func`` the four group trees are balanced
 to one insertion delay.
 
-A delay cell (HB4xp67) is about twice as fast at FF as at SS. In a chain of
-these cells the Liberty tables give about 88 ps a cell at SS, 58 ps at TT and
-42 ps at FF. Each step is therefore a tapped chain whose tap is chosen by the
-static input ``scan_trim[1:0]``, which the chip sets from its process monitor:
+The delay cells are about twice as fast at FF as at SS. Each step is a chain of
+six cells with four taps, chosen by the static input ``scan_trim[1:0]``, which
+the chip sets from its process monitor, and two levels of AO22 tap select:
 
 .. list-table::
    :header-rows: 1
 
    * - ``scan_trim``
      - Cells in each step
-     - Step, estimate
      - Used at
    * - 0
-     - 3
-     - 3 x 88 = 264 ps
+     - HB3xp67, HB3xp67, HB1xp67
      - SS
    * - 1
-     - 4
-     - 4 x 58 = 232 ps at TT
+     - and an HB4xp67
      - typical parts
    * - 2
-     - 5
-     -
+     - and a second HB4xp67
      - between TT and FF
    * - 3
-     - 6
-     - 6 x 42 = 252 ps
+     - and a third HB4xp67
      - FF
 
 The shift SDC holds ``scan_trim`` at 0 for SS and 3 for FF. At each signed-off
 corner every step must be 250 ps within 10% (225 to 275 ps), measured on the
-routed layout as the difference of the mean clock arrivals of adjacent groups.
-The tap select lies in series with the cells of every step, so its delay is part
-of the step. At SS the three cells leave only about 11 ps for it, and the
-measurement decides whether the SS tap keeps three cells.
+routed layout as the difference of the mean clock arrivals of adjacent groups,
+without the SDC's derates, since the stagger is a designed delay. The tap select
+is in series with the cells of every step and counts in it. The first lines,
+with an HB2xp67 as the third cell, gave 265 to 275 ps at SS and pushed one step
+to 287 ps once the trees behind the root muxes differed by 20 ps after routing
+(run route_sram_clock). With the HB1xp67 the steps of the frozen layout are
+240.8 to 258.3 ps at SS and 255.1 to 267.6 ps at FF (run route_eco).
 
 In ``shift`` a path between two groups starts and ends on different group
 clocks. No chain crosses groups, so every such path ends on a D pin that
@@ -641,8 +638,9 @@ Because the macros block M4, a bit whose height meets the bank row or the south
 band runs on M6 over them, and the other bits alternate between M4 and M6. With
 the pins spread evenly, 544 x 63.6 / 106 = 326 bits lie in the macro bands and
 take 33% of the 994 M6 tracks there. The other 218 bits take 109 of 883 M4
-tracks (12%) and 109 of 663 M6 tracks (16%). The power grid takes a further 4%
-of M4 and 6% of M6 (see below).
+tracks (12%) and 109 of 663 M6 tracks (16%). The power grid takes no M4 track
+outside the macros and 19% of M6 (see below), so M6 in the macro bands is about
+52% used.
 
 The crossbar competes with the bus in the band above the bank row. A vertical
 cut between port slices 1 and 2 is crossed by the four 62-bit request buses and
@@ -690,7 +688,8 @@ under it. The drop is judged at SS (0.63 V). The functional load is judged at
 
 Short M5 straps feed the ends of rows that a macro's halo cuts short past the
 last regular strap. The straps close about 11% of the M5 tracks and 19% of the M6
-tracks. The bus and the crossbar used up to 57% of M6 in a 5.4 um band and the
+tracks, and over each sram the M5 straps every 2.16 um close 28% of M5.
+The bus and the crossbar used up to 57% of M6 in a 5.4 um band and the
 signals under a quarter of M7, and the router found room with no overflow.
 
 The sram power is the specification's: 3.0 mW for a macro accessed every cycle
@@ -748,8 +747,9 @@ RTL freeze
 The RTL is frozen at commit fce63c2, the last RTL change, which shortened the
 stagger delay lines by one cell at the slow corner. The frozen floorplan has a
 die of 231.12 x 115.56 um (26,708 um2), a core 1.08 um inside it on every side,
-and a starting utilization of 52.25% of the core (8,930 um2 of cells and
-4,528 um2 of macros, from the synthesized netlist of 50,580 cells). The die
+and a starting utilization of 52.25% of the 25,964 um2 core: 8,930 um2 of
+cells and 4,528 um2 of macros from the synthesized netlist of 50,580 cells,
+and 108 um2 that the floorplan adds with its tap cells and scan flops. The die
 size stands as a goal of the sign-off configuration.
 
 After the freeze, an RTL change needs a reason from a sign-off report, a review

@@ -1,9 +1,9 @@
 Scan and clock reports of the final layout
 ==========================================
 
-Run route_shift_ports: the layout that ``make final THREADS=8`` builds from
-commit bd37a32 (RTL of fce63c2). The reports are the project's own checks,
-read from the routed database with extracted parasitics, one corner a session.
+Run route_eco: the layout that ``make final THREADS=8`` builds from commit
+df88ea8 (RTL of fce63c2). The reports are the project's own checks, read from
+the routed database with extracted parasitics, one corner a session.
 
 Floorplan, scan groups and chains (``make final-check``)
 --------------------------------------------------------
@@ -27,7 +27,8 @@ Floorplan, scan groups and chains (``make final-check``)
    PASS scan_groups            groups 0 to 3 hold 25.68% 24.81% 24.71% 24.80% of the flops (24.0 to 26.0% each)
 
 The group and chain of every scan register are in ``build/views/sandpiper_tlb.scan_map.txt``
-(``make views``).
+(``make views``). The utilization line is judged on the floorplan only; on the
+routed layout it counts the filler cells.
 
 Clock skew and stagger (``make clock-checks``)
 ----------------------------------------------
@@ -72,5 +73,5 @@ Clock skew and stagger (``make clock-checks``)
    3 3522 949.0
    PASS stagger_step_1         group 1 after group 0 by 255.1 ps (225 to 275)
    PASS stagger_step_2         group 2 after group 1 by 267.6 ps (225 to 275)
-   PASS stagger_step_3         group 3 after group 2 by 257.0 ps (225 to 275)
+   PASS stagger_step_3         group 3 after group 2 by 257.1 ps (225 to 275)
 

@@ -23,3 +23,4 @@ route_delay_line,2026-12-25,fce63c2,final,18.6,0.0,8.6,0,0,15081,65340,delay lin
 mutant_tests,2026-12-25,4c4e3e7-dirty,signoff,,,,,,,,mutants with the two new invalidate phases: all 30/30 caught; control 17/20 (92 96 106 equivalent at the ports); see mutant_tests.rst
 signoff_func_final,2026-12-25,4c4e3e7,signoff,25.9,,8.8,0,0,10447,,whole sign-off of route_delay_line (func): 27 checks pass; sdc fails on the shift port budgets judged against the mean clock arrival; IR 1.39% VDD 1.21% VSS at 61.5 mW
 route_shift_ports,2026-12-25,bd37a32,final,21.6,0.0,8.2,0,0,15062,65238,shift ports timed against their groups; shift hold +14.1/+10.0 ps SS/FF; stagger SS 240.8/258.3/251.8 FF 255.1/267.6/257.0; skew 27.4/21.4 ps; chains 584-608 (1.041); groups 24.71-25.68%; SLVT 2.4%; views and view check pass
+route_eco,2026-12-25,df88ea8,final,21.6,0.0,8.2,0,0,,,slew ECO on the extracted routes: 4 cells resized and 8 nets routed again; no slew or capacitance over its limit at SS or FF in either mode; clocks and scan as route_shift_ports; views and view check pass
