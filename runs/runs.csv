@@ -24,3 +24,5 @@ mutant_tests,2026-12-25,4c4e3e7-dirty,signoff,,,,,,,,mutants with the two new in
 signoff_func_final,2026-12-25,4c4e3e7,signoff,25.9,,8.8,0,0,10447,,whole sign-off of route_delay_line (func): 27 checks pass; sdc fails on the shift port budgets judged against the mean clock arrival; IR 1.39% VDD 1.21% VSS at 61.5 mW
 route_shift_ports,2026-12-25,bd37a32,final,21.6,0.0,8.2,0,0,15062,65238,shift ports timed against their groups; shift hold +14.1/+10.0 ps SS/FF; stagger SS 240.8/258.3/251.8 FF 255.1/267.6/257.0; skew 27.4/21.4 ps; chains 584-608 (1.041); groups 24.71-25.68%; SLVT 2.4%; views and view check pass
 route_eco,2026-12-25,df88ea8,final,21.6,0.0,8.2,0,0,,,slew ECO on the extracted routes: 4 cells resized and 8 nets routed again; no slew or capacitance over its limit at SS or FF in either mode; clocks and scan as route_shift_ports; views and view check pass
+signoff_func_ir,2026-12-25,df88ea8,signoff,,,,,,,,power and ir of route_eco in the func workload: 61.5 mW; 1.39% VDD 1.21% VSS against 2.4%
+signoff_shift_final,2026-12-25,df88ea8,signoff,,,,0,0,,,whole shift sign-off of route_eco: 26 checks pass (slack 36/36 electrical 13/13 DRC LVS IR 0.38%/0.33% at 22.8 mW gatesim 24/24 mutants); stopped in the timing audit of the shift ports after 100 min (sdc constrained exceptions clocks record not judged)

@@ -13,34 +13,42 @@ with full scan in 24 chains and four staggered shift-clock groups.
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** The whole sign-off ran once, in the functional
-workload, on the layout of commit 53c964b (run signoff_func_whole in `runs/`).
-It was stopped in its timing audit after an hour, and the shift workload has
-not been run whole. Every item that fails or was not judged stands in
-`signoff/pending` with its figure. The flow has since changed to buffer the
-ports and repair the scan-enable tree (run electrical_fix); that layout has
-passed only the electrical check. RTL freeze has not been declared.
+**Status: RTL frozen at commit fce63c2 (die 231.12 x 115.56 um, 52.25% at
+the floorplan). Not yet signed off.** The whole sign-off of the final layout
+passed every check that it finished; its timing audit (sdc, constrained,
+exceptions, clocks) was stopped before the end.
+
+The figures come from the layout that `make final THREADS=8` builds from commit
+df88ea8 (run route_eco, reports in `runs/final_reports.rst`), the whole
+sign-off of it in the shift workload (run signoff_shift_final), its functional
+power and IR drop (run signoff_func_ir), and the whole functional sign-off of
+the layout before the last two flow changes (run signoff_func_final). Items
+still open stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Core clock 1.1 GHz, setup and hold at SS, TT and FF, func and shift | met, 36 of 36 slack items; flow: setup +28.7 ps at SS, hold +7.8 ps at FF | signoff_func_whole, route_final |
+| Core clock 1.1 GHz, setup and hold at SS, TT and FF, func and shift | met, 36 of 36 slack items; flow: setup +21.3 ps at SS, hold +8.2 ps at FF | signoff_shift_final, route_eco |
 | Micro-TLB hit rate, at least 4.0 a cycle | 4.000 | bench `+test=utlb_hit_rate` |
 | Main-TLB hit rate over four banks, at least 4.0 a cycle | 4.000 | bench `+test=mtlb_hit_rate` |
 | Micro-TLB hit latency 1, main-TLB hit latency at most 9 | 1 and 6 | bench `+test=utlb_hit_latency`, `+test=mtlb_hit_latency` |
-| Outline 2:1, 52% starting utilization | 231.12 x 115.56 um, 52.25% | route_final (floorplan stage) |
-| SLVT at most 28% of cells | 2.6% | route_final |
-| Signal routing M1 to M7, M8 and M9 power only | met, no router violation, no overflow | signoff_func_whole, route_final |
-| DRC and LVS | pass (no class beyond a stock block's) | signoff_func_whole |
-| Static IR drop, functional at most 2.4% (3% at 1.25x) | **4.72% VDD, 4.74% VSS, missed** (estimate: SRAM power from the specification) | signoff_func_whole |
-| Static IR drop, shift at most 3% | not run | |
-| Slew, capacitance, port buffers | **missed** on that layout (260 SE pins, 261 ports); 13 of 13 after the flow change | signoff_func_whole, electrical_fix |
-| 24 chains within 5% | 584 to 599 flops, ratio 1.026 | route_final (scan report) |
-| Four groups, each 24 to 26% of flops | 24.70 to 25.29% | route_final (scan report) |
-| Stagger 250 ps within 10% per step | SS 244.9, 267.1, 263.6 ps; FF 262.7, 268.2, 263.7 ps | route_final (`make clock-checks`) |
-| About 50,000 instances after scan insertion | 50,580 cells after synthesis; 65,330 after routing, most of the growth hold buffers | synthesis at 14 entries, route_final |
-| Scan shift through every chain on the final netlist | failed in gate simulation on inverted odd chains (bench fixed, not re-run) | signoff_func_whole |
+| Outline 2:1, 52% starting utilization | 231.12 x 115.56 um, 52.25%, frozen | route_eco (floorplan stage) |
+| SLVT at most 28% of cells | 2.4% | route_eco |
+| Signal routing M1 to M7, M8 and M9 power only | met, no router violation, no overflow | signoff_shift_final, route_eco |
+| DRC and LVS | pass (no class beyond a stock block's) | signoff_shift_final |
+| Static IR drop, functional at most 2.4% (3% at 1.25x) | 1.39% VDD, 1.21% VSS at 61.5 mW (estimate: SRAM power from Liberty, at least the specification's) | signoff_func_ir |
+| Static IR drop, shift at most 3% | 0.38% VDD, 0.33% VSS at 22.8 mW (estimate, as above) | signoff_shift_final |
+| Slew, capacitance, fanout, port buffers | pass, 13 of 13 | signoff_shift_final |
+| Port budgets and constraints | **not judged** on the final layout (audit stopped); on the previous layout only the shift port windows failed, which the shift SDC now counts from each group's mean arrival | signoff_shift_final |
+| 24 chains within 5% | 584 to 608 flops, ratio 1.041 | route_eco (`make final-check`) |
+| Four groups, each 24 to 26% of flops | 24.71 to 25.68% | route_eco (`make final-check`) |
+| Stagger 250 ps within 10% per step | SS 240.8, 258.3, 251.8 ps; FF 255.1, 267.6, 257.1 ps | route_eco (`make clock-checks`) |
+| Skew across the clk registers of the four trees | 27.4 ps at SS, 21.4 ps at FF (limit 45.5) | route_eco (`make clock-checks`) |
+| About 50,000 instances after scan insertion | 50,580 cells after synthesis; 65,238 after routing, most of the growth hold buffers | route_eco |
+| Scan shift through every chain on the final netlist | pass, bench `+test=shift` in gate simulation on the final netlist | signoff_shift_final |
+| Coverage of lines and branches, 90% | pass | signoff_shift_final |
+| Hand-off views | GDS, LEF, Liberty and SDC per mode and corner, SPEF, netlist, pin order, scan group map; view check passes | route_eco (`make views views-check`) |
 
 ## Using the repository
 
@@ -49,21 +57,25 @@ The test command, run by `.ci/run`, is
     make ci
 
 It runs the sign-off command on the RTL and testbench (`lock`, `design`,
-`bench`, `mutants`), synthesis, the floorplan and placement with their checks,
-the equivalence of the placed netlist with the RTL, the early sign-off on the
-placed layout and the floorplan and scan check with its bad-input case. It takes
-about 15 minutes on four threads.
+`bench`, `coverage`, `mutants`), synthesis, the floorplan and placement with
+their checks, the equivalence of the placed netlist with the RTL, the early
+sign-off on the placed layout, the floorplan and scan check, and the bad-input
+cases of the floorplan, scan, clock and view checks. It takes about 15 minutes
+on four threads.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `make place`, `make final` | synthesis, layout through placement, layout to GDS and `doc/layout.png` |
 | `make clock-checks` | clock skew, insertion delay and stagger steps on the routed layout at SS and FF |
-| `make signoff`, `make signoff-shift` | the whole sign-off in the functional and the shift workload |
+| `make final-check` | floorplan, scan groups and chains on the routed layout, and the scan group map |
+| `make views`, `make views-check` | hand-off views in `build/views` (GDS, LEF, Liberty and SDC per mode and corner, SPEF, netlist, pin order, scan group map) and their check |
+| `make signoff`, `make signoff-shift` | the whole sign-off in both workloads and the checks above, or the shift workload alone |
 | `make model` | the Murphi models of fault, replay and invalidation ordering (outside CI) |
 | `make -f tools/sim.mk sim` | the twelve testbench runs |
 
-A stage is rebuilt when the content of its inputs changes. `build/` may be a
-link to a scratch folder.
+A stage is rebuilt when the content of its inputs changes, or when `THREADS`
+changes, so keep one thread count for a build. `build/` may be a link to a
+scratch folder.
 
 Needed tools: the `signoff` command (the project's sign-off), the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD,
