@@ -15,9 +15,9 @@ set_extraction_rules_file $extraction_rules
 extract_parasitics -for_timing
 report_check_types -max_slew -max_capacitance -violators
 
-set before {}
+set masters {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # port buffers
@@ -52,7 +52,7 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
         lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
