@@ -26,3 +26,5 @@ route_shift_ports,2026-12-25,bd37a32,final,21.6,0.0,8.2,0,0,15062,65238,shift po
 route_eco,2026-12-25,df88ea8,final,21.6,0.0,8.2,0,0,,,slew ECO on the extracted routes: 4 cells resized and 8 nets routed again; no slew or capacitance over its limit at SS or FF in either mode; clocks and scan as route_shift_ports; views and view check pass
 signoff_func_ir,2026-12-25,df88ea8,signoff,,,,,,,,power and ir of route_eco in the func workload: 61.5 mW; 1.39% VDD 1.21% VSS against 2.4%
 signoff_shift_final,2026-12-25,df88ea8,signoff,,,,0,0,,,whole shift sign-off of route_eco: 26 checks pass (slack 36/36 electrical 13/13 DRC LVS IR 0.38%/0.33% at 22.8 mW gatesim 24/24 mutants); stopped in the timing audit of the shift ports after 100 min (sdc constrained exceptions clocks record not judged)
+signoff_shift_ports,2026-12-25,23c610c,signoff,,,,0,0,,,whole shift sign-off of route_shift_ports stopped after 26 min: electrical failed on one slew (output9563/A 329.5 ps against 320 at SS; an 83 um net into an output buffer whose dont_touch kept it from repair); fixed by the ECO stage (route_eco)
+audit_rate,2026-12-25,a10209e-dirty,signoff,,,,,,,,sign-off --only sdc in shift on route_eco to time the audit: 35 shift ports a minute with one group clock per port against 17 with one per group reached and 58 with the pin-referenced SDC; variant not committed
