@@ -62,31 +62,29 @@ set_timing_derate -late -cell_delay 1.10 $typical_only
 # 1 ns before the next edge. In shift the functional inputs reach only D pins that scan_en deselects
 # and SRAM pins whose enable is held off, and the resets are held inactive, so this window needs no
 # exception. The window counts from the mean clock arrival of the group whose registers take or send
-# the port's data: each port is timed against scan_clk, the tester's clock, with its budget moved by
-# that group's mean arrival, so that one clock times the port's paths into every group, hold included.
-# Where a port reaches several groups, the earliest group's arrival counts, as the sign-off reads a
-# window against the group nearest the tester's edge; the later groups then see the data up to three
-# stagger steps (about 0.75 ns) earlier in their own cycle, inside the window's 1.5 ns of hold room and
-# 2 ns of setup room.
+# the port's data: each port is timed against that group's clock with a reference pin at the group's
+# mean arrival, which also gives the port's paths the credit of the clock path that they share with
+# the reference. Where a port reaches several groups, the earliest group in stagger order counts, as
+# the window is read against the registers nearest the tester's edge; the port's paths into the later
+# groups stay timed against the same reference, setup and hold, and see the data up to three stagger
+# steps (about 0.75 ns) earlier in their own cycle, inside the window's 1.5 ns of hold room and 2 ns of
+# setup room.
 set shifted_inputs [get_ports {scan_in* rst_n hresetn tp*_req_valid tp*_req_va* tp*_req_ray* tp*_req_ctx* tp*_rsp_ready nd_in* axi_arready axi_rvalid axi_rid* axi_rdata* axi_rresp* flt_ready ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set shifted_outputs [get_ports {scan_out* tp*_req_ready tp*_rsp_valid tp*_rsp_ray* tp*_rsp_pa* tp*_rsp_status* nd_out* axi_arvalid axi_arid* axi_araddr* axi_rready flt_valid flt_data* ahb_hreadyout ahb_hresp ahb_hrdata*}]
 source /opt/signoff/sdc.tcl
 
-# Mean clock arrival of each group's registers at the corner being timed, in ps after the scan_clk
-# edge at the pin. Sign-off, the clock checks and each view load one corner a session and read the
-# parasitics first. The flow's shift stage loads both corners and names the slow one in
-# mean_arrival_corner; its hold repair serves the scan hops, which these windows do not reach.
-set group_means [dict create scan_clk 0.0]
-foreach clock {shift_g0 shift_g1 shift_g2 shift_g3} {
-    if {[info exists ::mean_arrival_corner]} {
-        dict set group_means $clock [mean_clock_arrival $clock $::mean_arrival_corner]
-    } else {
-        dict set group_means $clock [mean_clock_arrival $clock]
-    }
+# Groups in stagger order: each group's edge follows the one before it by a stagger step at every
+# trim setting.
+set group_order {shift_g0 shift_g1 shift_g2 shift_g3}
+set group_references [dict create scan_clk [list -clock scan_clk]]
+foreach clock $group_order {
+    dict set group_references $clock [at_mean_arrival $clock]
 }
 
-# the group clocks of the registers that own the pins, or scan_clk where no group clock reaches them
-proc group_clocks {pins} {
+# the earliest group in stagger order whose clock reaches the registers that own the pins, or scan_clk
+# where no group clock reaches them
+proc earliest_group {pins} {
+    global group_order
     set groups {}
     foreach pin $pins {
         set cell [get_cells -quiet -of_objects $pin]
@@ -95,22 +93,16 @@ proc group_clocks {pins} {
         }
         foreach input [get_pins -quiet -of_objects $cell -filter "direction==input"] {
             foreach clock [get_property -quiet $input clocks] {
-                if {[string match shift_g* [get_name $clock]]} {
-                    dict set groups [get_name $clock] 1
-                }
+                dict set groups [get_name $clock] 1
             }
         }
     }
-    if {![dict size $groups]} {
-        return scan_clk
+    foreach clock $group_order {
+        if {[dict exists $groups $clock]} {
+            return $clock
+        }
     }
-    return [lsort [dict keys $groups]]
-}
-
-# the earliest mean arrival among the groups
-proc earliest_mean {clocks} {
-    global group_means
-    return [tcl::mathfunc::min {*}[lmap clock $clocks {dict get $group_means $clock}]]
+    return scan_clk
 }
 
 # the port patterns overlap (tp*_req_va* also names tp*_req_valid), so each port is taken once
@@ -123,24 +115,27 @@ proc each_once {ports} {
 }
 
 foreach port [each_once $shifted_inputs] {
-    set arrival [earliest_mean [group_clocks [get_fanout -from $port -endpoints_only -flat]]]
-    set_input_delay -clock scan_clk -max [expr {3000 + $arrival}] $port
-    set_input_delay -clock scan_clk -min [expr {1500 + $arrival}] $port
+    set reference [dict get $group_references [earliest_group [get_fanout -from $port -endpoints_only -flat]]]
+    set_input_delay {*}$reference -max 3000 $port
+    set_input_delay {*}$reference -min 1500 $port
 }
 foreach port [each_once $shifted_outputs] {
-    set arrival [earliest_mean [group_clocks [get_fanin -to $port -startpoints_only -flat]]]
-    set_output_delay -clock scan_clk -max [expr {1000 - $arrival}] $port
-    set_output_delay -clock scan_clk -min [expr {0 - $arrival}] $port
+    set reference [dict get $group_references [earliest_group [get_fanin -to $port -startpoints_only -flat]]]
+    set_output_delay {*}$reference -max 1000 $port
+    set_output_delay {*}$reference -min 0 $port
 }
 
 # paths between groups
-# No chain crosses groups, so a path from one group clock to another ends on a D pin that scan_en
-# deselects or on an SRAM input whose enable is held off. Their hold is not checked, since the stagger
-# would need about 650 ps of padding on each; their setup stays timed.
-foreach launch {shift_g0 shift_g1 shift_g2 shift_g3} {
-    foreach capture {shift_g0 shift_g1 shift_g2 shift_g3} {
+# No chain crosses groups, so a path from one group's registers to another group's clock ends on a D
+# pin that scan_en deselects or on an SRAM input whose enable is held off. Their hold is not checked,
+# since the stagger would need about 650 ps of padding on each; their setup stays timed. The
+# exceptions start at the launching registers' clock pins, not at the group clock, so that the ports
+# timed against a group clock keep their hold checks into every group.
+foreach launch $group_order {
+    set launching [all_registers -clock $launch -clock_pins]
+    foreach capture $group_order {
         if {$launch eq $capture} continue
         # hold between two staggered groups, reason above
-        set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+        set_false_path -hold -from $launching -to [get_clocks $capture]
     }
 }

@@ -1,8 +1,5 @@
 source flow/settings.tcl
 set ::clock_tree_built 1
-# both corners are loaded here, so the shift constraints take the groups' mean clock arrivals at the
-# slow one
-set ::mean_arrival_corner $setup_corner
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
 
