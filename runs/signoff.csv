@@ -21,3 +21,25 @@ sandpiper_tlb-func,setup_slack_ns,0.025925
 sandpiper_tlb-func,synth_cells,50446
 sandpiper_tlb-func,timed_endpoints,61140
 sandpiper_tlb-func,wire_length_um,731282
+sandpiper_tlb-shift,bench_mtlb_hit_latency,6
+sandpiper_tlb-shift,bench_mtlb_hit_rate,4
+sandpiper_tlb-shift,bench_shift_end_ns,10400
+sandpiper_tlb-shift,bench_shift_start_ns,399.1
+sandpiper_tlb-shift,bench_utlb_hit_latency,1
+sandpiper_tlb-shift,bench_utlb_hit_rate,4
+sandpiper_tlb-shift,bench_workload_end_ns,5410.6
+sandpiper_tlb-shift,bench_workload_start_ns,481.1
+sandpiper_tlb-shift,cell_area_um2,10428.2
+sandpiper_tlb-shift,core_area_um2,25964.1
+sandpiper_tlb-shift,die_area_um2,26708.2
+sandpiper_tlb-shift,die_aspect_ratio,2
+sandpiper_tlb-shift,excepted_endpoints,23079
+sandpiper_tlb-shift,exceptions,19
+sandpiper_tlb-shift,hold_slack_ns,0.008201
+sandpiper_tlb-shift,max_delays_ns,3.409
+sandpiper_tlb-shift,period_ns,0.909
+sandpiper_tlb-shift,power_mw,22.8355
+sandpiper_tlb-shift,setup_slack_ns,0.027149
+sandpiper_tlb-shift,synth_cells,50446
+sandpiper_tlb-shift,timed_endpoints,61140
+sandpiper_tlb-shift,wire_length_um,731634

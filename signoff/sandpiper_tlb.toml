@@ -139,6 +139,5 @@ reason = "scan flops are swapped in and the chains stitched during layout; the R
 # outline frozen with the rtl
 [[goal]]
 figure = "die_area_um2"
-value = "die_width_um * die_height_um"
 min = 26700
 max = 26716
