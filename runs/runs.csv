@@ -31,3 +31,4 @@ audit_rate,2026-12-25,a10209e-dirty,signoff,,,,,,,,sign-off --only sdc in shift 
 route_shift_mean,2026-12-25,557b969,final,13.4,0.0,8.9,0,0,,,layout with the shift SDC of 557b969 (means taken at the slow corner in the shift stage): hold repair moved cells and the layout was routed again; shift hold +14.4/+10.0 ps; skew 28.3/19.3 ps; stagger SS 241.2/257.1/252.7 FF 255.4/265.7/257.2; slew ECO found nothing; replaced by the 75236b5 build (route_eco again)
 signoff_shift_numeric,2026-12-25,557b969,signoff,,,,0,0,,,whole shift sign-off with the shift ports as scan_clk delays moved by the group mean arrival (layout route_shift_mean: func setup +13.4 ps SS hold +8.9 ps FF); stopped after slack: output_hold/shift failed at TT (-13.3 ps; 23 endpoints) and FF (-27.7 ps tp1_req_ready; 189 of 925) with no common-path credit; electrical 13/13; form replaced by reference pins (75236b5)
 signoff_shift_whole,2026-12-25,75236b5,signoff,27.1,,8.2,0,0,26708,,whole shift sign-off of route_eco (layout of 75236b5) in 7094 s: every check passed its items (slack 36/36 sdc 22 constrained 19 exceptions 3 clocks 22 electrical 13 DRC LVS IR power gatesim 24/24 coverage mutants equiv); verdict FAIL only on the five pending rows that no longer failed (removed) and on the die-area goal written as a formula over an existing figure (goals: error; fixed); figures in runs/signoff.csv
+signoff_func_whole,2026-12-25,6365c54,signoff,27.1,,8.2,0,0,26708,,whole functional sign-off of route_eco in 7767 s: 24 checks pass (slack 36/36 electrical 13/13 DRC LVS IR 1.39%/1.21% at 61.5 mW against 2.4% power gatesim 24/24 coverage mutants equiv goals 8/8); sdc constrained exceptions clocks not judged: the shift-mode audit session ran past its 120-minute time-out (patience 2; it took 110 minutes in signoff_shift_whole); patience now 3; rows in signoff/pending

@@ -1,8 +1,9 @@
 name = "sandpiper_tlb-$workload"
 include = ["signoff/sandpiper_tlb.limits.toml", "signoff/workload_$workload.limits.toml", "signoff/power_$workload.toml"]
 design = "design.json"
-# the timing audit walks every port and exception in both modes, which takes about an hour here
-patience = 2
+# the timing audit walks every port and exception in both modes; the shift ports took 110 minutes
+# of a whole run here, against a time-out of 120 at patience 2
+patience = 3
 
 [vars]
 workload = "func"

@@ -14,40 +14,47 @@ with full scan in 24 chains and four staggered shift-clock groups.
 ![Routed layout](doc/layout.png)
 
 **Status: RTL frozen at commit fce63c2 (die 231.12 x 115.56 um, 52.25% at
-the floorplan). Not yet signed off.** The whole sign-off of the final layout
-passed every check that it finished; its timing audit (sdc, constrained,
-exceptions, clocks) was stopped before the end.
+the floorplan). Not yet signed off.**
 
 The figures come from the layout that `make final THREADS=8` builds from commit
-df88ea8 (run route_eco, reports in `runs/final_reports.rst`), the whole
-sign-off of it in the shift workload (run signoff_shift_final), its functional
-power and IR drop (run signoff_func_ir), and the whole functional sign-off of
-the layout before the last two flow changes (run signoff_func_final). Items
-still open stand in `signoff/pending`.
+75236b5 (run route_eco, first built from df88ea8; the later changes to the shift
+constraints leave it unchanged; reports in `runs/final_reports.rst`) and from
+the two whole sign-off runs of it: the functional workload from commit 6365c54
+(run signoff_func_whole, `runs/signoff_func_whole.rst`) and the shift workload
+from commit 75236b5 (run signoff_shift_whole, `runs/signoff_shift_whole.rst`).
+Both workloads ran whole on the final layout. The shift run passed every item
+of every check; its verdict was FAIL only on five pending rows that no longer
+failed and on a goal written as a formula over a measured figure, both mended in
+6365c54. The functional run passed every check that finished, goals included;
+sdc, constrained, exceptions and clocks were not judged there, because the
+shift-mode timing audit, which both workloads run, outlasted the 120-minute
+time-out (it took 110 minutes in the shift run, where those checks passed).
+Patience is now 3; the four items stand in `signoff/pending` until a run passes
+them.
 
 ## Targets and results
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Core clock 1.1 GHz, setup and hold at SS, TT and FF, func and shift | met, 36 of 36 slack items; flow: setup +21.3 ps at SS, hold +8.2 ps at FF | signoff_shift_final, route_eco |
+| Core clock 1.1 GHz, setup and hold at SS, TT and FF, func and shift | met, 36 of 36 slack items; setup +27.1 ps at SS, hold +8.2 ps at FF | signoff_func_whole, signoff_shift_whole |
 | Micro-TLB hit rate, at least 4.0 a cycle | 4.000 | bench `+test=utlb_hit_rate` |
 | Main-TLB hit rate over four banks, at least 4.0 a cycle | 4.000 | bench `+test=mtlb_hit_rate` |
 | Micro-TLB hit latency 1, main-TLB hit latency at most 9 | 1 and 6 | bench `+test=utlb_hit_latency`, `+test=mtlb_hit_latency` |
 | Outline 2:1, 52% starting utilization | 231.12 x 115.56 um, 52.25%, frozen | route_eco (floorplan stage) |
 | SLVT at most 28% of cells | 2.4% | route_eco |
-| Signal routing M1 to M7, M8 and M9 power only | met, no router violation, no overflow | signoff_shift_final, route_eco |
-| DRC and LVS | pass (no class beyond a stock block's) | signoff_shift_final |
-| Static IR drop, functional at most 2.4% (3% at 1.25x) | 1.39% VDD, 1.21% VSS at 61.5 mW (estimate: SRAM power from Liberty, at least the specification's) | signoff_func_ir |
-| Static IR drop, shift at most 3% | 0.38% VDD, 0.33% VSS at 22.8 mW (estimate, as above) | signoff_shift_final |
-| Slew, capacitance, fanout, port buffers | pass, 13 of 13 | signoff_shift_final |
-| Port budgets and constraints | **not judged** on the final layout (audit stopped); on the previous layout only the shift port windows failed, which the shift SDC now counts from each group's mean arrival | signoff_shift_final |
+| Signal routing M1 to M7, M8 and M9 power only | met, no router violation, no overflow | signoff_func_whole, route_eco |
+| DRC and LVS | pass (no class beyond a stock block's) | signoff_func_whole, signoff_shift_whole |
+| Static IR drop, functional at most 2.4% (3% at 1.25x) | 1.39% VDD, 1.21% VSS at 61.5 mW (estimate: SRAM power from Liberty, at least the specification's) | signoff_func_whole |
+| Static IR drop, shift at most 3% | 0.38% VDD, 0.33% VSS at 22.8 mW (estimate, as above) | signoff_shift_whole |
+| Slew, capacitance, fanout, port buffers | pass, 13 of 13 | signoff_func_whole, signoff_shift_whole |
+| Port budgets and constraints | pass: sdc 22 of 22, constrained 19, exceptions 3, clocks 22 (port registers within 14.2 ps of their mean arrival); **not judged** in the functional run (audit time-out, in `signoff/pending`) | signoff_shift_whole |
 | 24 chains within 5% | 584 to 608 flops, ratio 1.041 | route_eco (`make final-check`) |
 | Four groups, each 24 to 26% of flops | 24.71 to 25.68% | route_eco (`make final-check`) |
 | Stagger 250 ps within 10% per step | SS 240.8, 258.3, 251.8 ps; FF 255.1, 267.6, 257.1 ps | route_eco (`make clock-checks`) |
 | Skew across the clk registers of the four trees | 27.4 ps at SS, 21.4 ps at FF (limit 45.5) | route_eco (`make clock-checks`) |
-| About 50,000 instances after scan insertion | 50,580 cells after synthesis; 65,238 after routing, most of the growth hold buffers | route_eco |
-| Scan shift through every chain on the final netlist | pass, bench `+test=shift` in gate simulation on the final netlist | signoff_shift_final |
-| Coverage of lines and branches, 90% | pass | signoff_shift_final |
+| About 50,000 instances after scan insertion | 50,446 cells in the synthesized netlist; 65,238 after routing, most of the growth hold buffers | signoff_shift_whole, route_eco |
+| Scan shift through every chain on the final netlist | pass, bench `+test=shift` in gate simulation on the final netlist | signoff_func_whole, signoff_shift_whole |
+| Coverage of lines and branches, 90% | pass | signoff_func_whole, signoff_shift_whole |
 | Hand-off views | GDS, LEF, Liberty and SDC per mode and corner, SPEF, netlist, pin order, scan group map; view check passes | route_eco (`make views views-check`) |
 
 ## Using the repository
