@@ -187,10 +187,10 @@ from its process monitor:
 The block is signed off in shift at SS with 0 and at FF with 3. In shift each
 port is constrained from the mean clock arrival of the group whose registers it
 reaches (the earliest in stagger order where it reaches several), which comes
-250 ps a group plus the group's tree after ``scan_clk`` at the pin. The chip's shift timing against the tester's edge must therefore use
-the block's shift Liberty models, which carry that latency, and not the block's
-port windows. The scan group
-map delivered with the layout gives the chain order and group of every
+250 ps a group plus the group's tree after ``scan_clk`` at the pin. The chip's
+shift timing against the tester's edge must therefore use the block's shift
+Liberty models, which carry that latency, and not the block's port windows. The
+scan group map delivered with the layout gives the chain order and group of every
 register, and is needed by the pattern generator and by the chip's shift-mode
 timing.
 

@@ -1,11 +1,13 @@
 Whole functional sign-off of the final layout
 =============================================
 
-Run signoff_func_whole: ``signoff run signoff/sandpiper_tlb.toml --record``
-(8 cores, 7,767 s) from a clean checkout of commit 6365c54, on the layout that
+Run signoff_func_whole: ``signoff run signoff/sandpiper_tlb.toml --record`` (8
+cores, 7,767 s) from a clean checkout of commit 6365c54, on the layout that
 ``make final THREADS=8`` builds (the layout of run route_eco, as in run
-signoff_shift_whole). A clean-clone CI run shared the machine for its first
-17 minutes. The command's own lines, without its notes:
+signoff_shift_whole). A clean-clone CI run shared the machine for its first 17
+minutes. The excerpts below are copied from the command's output and from its
+report.json (item texts cut at about 110 characters). The command's own lines,
+without its notes:
 
 .. code-block:: text
 

@@ -4,7 +4,9 @@ Whole shift sign-off of the final layout
 Run signoff_shift_whole: ``signoff run signoff/sandpiper_tlb.toml -D
 workload=shift --record`` (8 cores, 7,094 s) from a clean checkout of commit
 75236b5, on the layout that ``make final THREADS=8`` builds from it (the layout
-of run route_eco). The command's own lines, without its notes:
+of run route_eco). The excerpts below are copied from the command's output and
+from its report.json (item texts cut at about 110 characters). The command's own
+lines, without its notes:
 
 .. code-block:: text
 
