@@ -84,3 +84,23 @@ sim-poppy-random: $(SIM_DIR)/poppy/files.f
 	code=$$?; \
 	tail -3 $(SIM_DIR)/poppy/run.random_start.log; \
 	[ $$code -eq 0 ] && grep -q '^BENCH PASS' $(SIM_DIR)/poppy/run.random_start.log
+
+# the four-state check under a name of its own, for the release run
+.PHONY: sim-x sim-x-test
+sim-x: sim-poppy-x
+
+# the four-state check must fail a design whose port ready register has no reset
+SIM_X_BAD := $(SIM_DIR)/xcheck_bad
+sim-x-test: $(SIM_SOURCES) tests/cases/xcheck_bad/tlb_port.sed tests/cases/xcheck_bad/expected_failures.txt
+	@mkdir -p $(SIM_X_BAD)
+	@sed -f tests/cases/xcheck_bad/tlb_port.sed rtl/tlb_port.sv > $(SIM_X_BAD)/tlb_port.sv
+	@! cmp -s rtl/tlb_port.sv $(SIM_X_BAD)/tlb_port.sv || { echo "the bad-design edit matched nothing"; exit 1; }
+	@printf '%s\n' $(subst rtl/tlb_port.sv,$(SIM_X_BAD)/tlb_port.sv,$(SIM_SOURCES)) > $(SIM_X_BAD)/files.f
+	@poppy sim -f $(SIM_X_BAD)/files.f $(POPPY_FLAGS) +test=xcheck +period_ns=$(SIM_PERIOD) > $(SIM_X_BAD)/run.log 2>&1; status=$$?; \
+		tail -3 $(SIM_X_BAD)/run.log; \
+		! { test $$status -eq 0 && grep -q '^BENCH PASS' $(SIM_X_BAD)/run.log; } || { echo "the four-state check passed a bad design"; exit 1; }; \
+		grep -q '^BENCH FAIL' $(SIM_X_BAD)/run.log || { echo "the bad design's run gave no BENCH FAIL (exit $$status)"; exit 1; }; \
+		while read -r line; do \
+			grep -qF "$$line" $(SIM_X_BAD)/run.log || { echo "no failure: $$line"; exit 1; }; \
+		done < tests/cases/xcheck_bad/expected_failures.txt
+	@echo "four-state check fails the bad design on every expected port"
