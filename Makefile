@@ -3,7 +3,8 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-THREADS ?= 4
+# the final layout's thread count; placement and routing follow it, so it stays pinned
+THREADS ?= 8
 BUILD := build
 
 # design
@@ -38,12 +39,27 @@ signoff-bench:
 signoff-early: $(PLACED_DEF)
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF)
 
-# both workload variants, then the project's own measurements of the routed layout: clocks, the scan
-# groups and chains, and the hand-off views
+# the release run: both workloads side by side on half the cores each, recorded in runs/signoff.csv,
+# then the project's own checks of the routed layout: the four-state reset check, clock skew,
+# insertion delay and stagger, the floorplan, scan groups and chains, and the hand-off views.
+# Every part runs; the target fails if any part fails or cannot run.
+SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) / 2 > 1 ? $$(nproc) / 2 : 1 )))
+SIGNOFF_RECORD ?= --record
+SIGNOFF_OWN := sim-x clock-checks final-check views-check
+
 signoff: final
-	signoff run $(CONFIG) -j $(THREADS); func=$$?; \
-	signoff run $(CONFIG) -j $(THREADS) -D workload=shift; shift=$$?; \
-	$(MAKE) clock-checks final-check views-check && test $$func -eq 0 -a $$shift -eq 0
+	@mkdir -p $(BUILD)/signoff
+	@start=$$(date +%s); \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff/func.log 2>&1 & func_pid=$$!; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) -D workload=shift > $(BUILD)/signoff/shift.log 2>&1 & shift_pid=$$!; \
+	echo "sign-off: func and shift workloads on $(SIGNOFF_JOBS) cores each (logs in $(BUILD)/signoff)"; \
+	wait $$func_pid; func=$$?; wait $$shift_pid; shift=$$?; \
+	for mode in func shift; do echo "== $$mode"; grep -E '^(FAIL|ERROR|OPEN)|^SIGNOFF ' $(BUILD)/signoff/$$mode.log | tail -40; done; \
+	echo "sign-off: func exit $$func, shift exit $$shift after $$(( $$(date +%s) - start )) s"; \
+	own=0; $(MAKE) --no-print-directory -k $(SIGNOFF_OWN) || own=1; \
+	echo "own checks: $$([ $$own -eq 0 ] && echo pass || echo FAIL) ($(SIGNOFF_OWN))"; \
+	for mode in func shift; do grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$mode.log || { echo "$$mode: no SIGNOFF PASS"; exit 1; }; done; \
+	test $$func -eq 0 -a $$shift -eq 0 -a $$own -eq 0
 
 .PHONY: final-check
 final-check: $(FLOW_DIR)/6_final.layout.checked
@@ -59,7 +75,7 @@ power-config: $(FLOORPLAN_DB)
 # continuous integration
 .PHONY: ci
 ci: signoff-bench placed-checks equivalence signoff-early floorplan-check floorplan-check-test \
-	scan-check-test clock-checks-test views-check-test
+	scan-check-test clock-checks-test views-check-test sim-x-test
 
 .PHONY: clean
 clean:

@@ -107,3 +107,10 @@ figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 1.999
 max = 2.001
+
+# outline at rtl freeze: 231.12 x 115.56 um, 52% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+min = 26700
+max = 26716

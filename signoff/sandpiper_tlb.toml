@@ -2,8 +2,9 @@ name = "sandpiper_tlb-$workload"
 include = ["signoff/sandpiper_tlb.limits.toml", "signoff/workload_$workload.limits.toml", "signoff/power_$workload.toml"]
 design = "design.json"
 # the timing audit walks every port and exception in both modes; the shift ports took 110 minutes
-# of a whole run here, against a time-out of 120 at patience 2
-patience = 3
+# of a whole run here, against a time-out of 120 at patience 2, and the release run times both
+# workloads side by side on half the cores each
+patience = 4
 
 [vars]
 workload = "func"
@@ -136,9 +137,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched during layout; the RTL leaves scan_in unread and scan_out low"
-
-# outline frozen with the rtl
-[[goal]]
-figure = "die_area_um2"
-min = 26700
-max = 26716
