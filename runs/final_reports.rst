@@ -75,3 +75,143 @@ Clock skew and stagger (``make clock-checks``)
    PASS stagger_step_2         group 2 after group 1 by 267.6 ps (225 to 275)
    PASS stagger_step_3         group 3 after group 2 by 257.1 ps (225 to 275)
 
+
+Cell growth
+-----------
+
+The synthesized netlist has 50,457 instances and the final layout 65,238,
+fillers, taps and end caps left out. ``scripts/cell_growth.py`` counts each
+stage's database of run route_eco by instance name against the synthesized
+netlist, and traces every chain of hold buffers in the final database from the
+cell that drives it to the pins it feeds. Placement's ``repair_design`` builds
+the buffer trees of the high-fanout register enables that synthesis leaves to
+layout, and setup repair after the tree removes 1,676 buffers and inserts 840
+under the same name, so the two share a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - placement
+     - clock tree
+     - shift hold
+     - route
+     - final
+   * - synthesized netlist
+     - 50,457
+     - 50,457
+     - 50,457
+     - 50,457
+     - 50,457
+   * - kept from synthesis
+     - 49,937
+     - 49,814
+     - 49,814
+     - 49,809
+     - 49,809
+   * - port buffers
+     - 1,863
+     - 1,863
+     - 1,863
+     - 1,863
+     - 1,863
+   * - buffers and inverters of fanout, slew and setup repair
+     - 6,682
+     - 6,089
+     - 6,089
+     - 6,171
+     - 6,171
+   * - slew and capacitance repair buffers
+     - 302
+     - 179
+     - 179
+     - 226
+     - 226
+   * - clock tree buffers
+     - 0
+     - 1,075
+     - 1,075
+     - 1,075
+     - 1,075
+   * - hold buffers
+     - 0
+     - 4,308
+     - 4,447
+     - 5,776
+     - 5,776
+   * - clock gates copied for the shift groups
+     - 238
+     - 238
+     - 238
+     - 238
+     - 238
+   * - tie cells at macro pins
+     - 71
+     - 71
+     - 71
+     - 71
+     - 71
+   * - scan clock delay buffers
+     - 0
+     - 7
+     - 7
+     - 7
+     - 7
+   * - logic remapped by repair
+     - 0
+     - 2
+     - 2
+     - 2
+     - 2
+   * - total
+     - 59,093
+     - 63,646
+     - 63,785
+     - 65,238
+     - 65,238
+
+.. list-table:: Hold buffers of stage final by the path they delay
+   :header-rows: 1
+
+   * - From
+     - To
+     - Buffers
+   * - input port
+     - register data
+     - 2,788
+   * - register
+     - scan input
+     - 1,035
+   * - logic
+     - register data
+     - 847
+   * - register
+     - logic
+     - 470
+   * - input port
+     - logic
+     - 354
+   * - logic
+     - macro input
+     - 118
+   * - logic
+     - logic
+     - 101
+   * - logic
+     - output port
+     - 50
+   * - logic
+     - logic and register data
+     - 5
+   * - logic
+     - scan input
+     - 5
+   * - logic
+     - logic and macro input
+     - 3
+
+Hold buffers are the largest addition, 5,776 cells or 39% of the growth of
+14,781. Those behind the input ports, whose minimum input delay is 0, are 54%
+of them (3,142), and those on the scan shift paths from one register to the
+next one's scan input 18% (1,040). The 238 clock gates copied at placement give
+each shift group its own gated clock.

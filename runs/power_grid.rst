@@ -2,8 +2,9 @@ Power grid and static drop
 ==========================
 
 The whole functional sign-off of the route_final layout (run
-signoff_func_whole) measured a static drop of 4.72% on VDD and 4.74% on VSS at
-93 mW, against 2.4%, with the worst point on the replay queue's register file.
+signoff_func_route_final) measured a static drop of 4.72% on VDD and 4.74% on
+VSS at 93 mW, against 2.4%, with the worst point on the replay queue's register
+file.
 
 Two causes were found. The first was the power settings. The kit's Liberty for
 the three sram macros charges 1.345 pJ on each edge of each clock pin, whether
@@ -22,7 +23,9 @@ that sign-off run, sources on the same bump feed points and the sign-off's
 layer resistances. These are design estimates and read about 10% above the
 sign-off's figure on the same layout (5.36% against 4.74% on VSS at 93 mW).
 Setting the resistance of one group of layers to nearly zero showed where the
-drop stood.
+drop stood. The script that set up these analyses was never committed, so the
+two tables below cannot be reproduced from the repository. They are design
+estimates that guided the grid, and only the sign-off's figures are judged.
 
 .. list-table:: VSS drop at 57 mW, route_final grid
    :header-rows: 1

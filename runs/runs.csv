@@ -14,7 +14,7 @@ route_delay_cells_lost,2026-12-25,3e9af10-dirty,route,16.2,0.0,3.7,0,0,14893,629
 route_cells_kept,2026-12-25,3e9af10-dirty,route,27.5,0.0,5.7,0,0,14884,63380,delay cells kept; stagger 270.6/289.8/244.5 ps at SS; skew 102.4 ps at SS from two sram pins on one flop leaf
 route_final,2026-12-25,4ab262e,route,28.7,0.0,7.8,0,0,15044,65330,extracted; global route -40.9/-272.4 ps before repair; skew 31.9/20.5 ps SS/FF; stagger SS 244.9/267.1/263.6 FF 262.7/268.2/263.7; 2.6% SLVT
 electrical_fix,2026-12-25,a072928-dirty,final,18.1,0.0,6.2,0,,15134,,port buffers kept from repair; scan_en repaired at 25% slew margin after the tree and on global routes; stagger and skew pass at SS and FF
-signoff_func_whole,2026-12-25,53c964b,signoff,,,,0,0,15044,65330,whole sign-off of route_final (func workload): slack 36/36; fails electrical (SE slew 260 pins; 261 ports unbuffered), ir (4.72% against 2.4), gatesim shift (bench polarity), structure and crossings (configuration); timing audit unfinished after 65 min
+signoff_func_route_final,2026-12-25,53c964b,signoff,,,,0,0,15044,65330,whole sign-off of route_final (func workload): slack 36/36; fails electrical (SE slew 260 pins; 261 ports unbuffered), ir (4.72% against 2.4), gatesim shift (bench polarity), structure and crossings (configuration); timing audit unfinished after 65 min
 signoff_struct,2026-12-25,551240c,signoff,,,,,,,,structure and crossings pass after the allowed ports and the base-write flag were listed
 grid_drop_layers,2026-12-25,cdd992e,route,,,,,,,,router's static drop analysis of route_final with the sign-off's instance power (57 mW): VSS 3.48% VDD 3.26%; layer groups and grid variants in power_grid.rst
 route_grid,2026-12-25,a6746c8,final,17.0,0.0,9.6,0,0,15137,,M5-M7 straps every 5.4 um and 2.0 um M8/M9 straps every 6.25 um; drop analysis 1.29% VSS 1.23% VDD; skew 55.0 ps at SS from the bank 3 way 0 sram clock
