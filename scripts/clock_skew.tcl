@@ -79,6 +79,19 @@ judge [expr {$spread <= $balance_limit}] insertion_balance \
         [join [lmap value [dict values $means] {format %.1f $value}] /] $spread $balance_limit]
 judge [expr {$skew <= $skew_limit}] clock_skew [format "%.1f ps across all clk registers (limit %.1f)" $skew $skew_limit]
 
+# hclk insertion, which the chip's tree must match at the block's hclk pin
+set hclk_arrivals {}
+if {[get_clocks -quiet hclk] ne ""} {
+    set hclk_arrivals [lmap pin [all_registers -clock_pins -clock hclk] {get_property $pin arrival_max_rise}]
+}
+if {$hclk_arrivals eq {}} {
+    judge 0 hclk_insertion "no register on an hclk tree"
+} else {
+    judge 1 hclk_insertion [format "%d hclk registers, insertion mean %.1f ps, min %.1f, max %.1f" \
+        [llength $hclk_arrivals] [expr {[tcl::mathop::+ {*}$hclk_arrivals] / [llength $hclk_arrivals]}] \
+        [tcl::mathfunc::min {*}$hclk_arrivals] [tcl::mathfunc::max {*}$hclk_arrivals]]
+}
+
 puts "clock skew check at $corner: $failures failed"
 if {$failures > 0} {
     exit 1
