@@ -25,6 +25,7 @@ FLOW_SDC := constraints/func.sdc
 -include tools/flow.mk
 -include tools/sim.mk
 -include tools/views.mk
+-include tools/model_check.mk
 -include model/model.mk
 
 # sign-off
@@ -39,19 +40,20 @@ signoff-bench:
 signoff-early: $(PLACED_DEF)
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF)
 
-# the release run: both workloads side by side on half the cores each, recorded in runs/signoff.csv,
-# then the project's own checks of the routed layout: the four-state reset check, clock skew,
-# insertion delay and stagger, the floorplan, scan groups and chains, and the hand-off views.
-# Every part runs; the target fails if any part fails or cannot run.
+# the release run: the views, then both workloads side by side on half the cores each, recorded in
+# runs/signoff.csv, then the project's own checks of the routed layout: the four-state reset check,
+# clock skew, insertion delay and stagger, the floorplan, scan groups and chains, the hand-off views,
+# and the Liberty models against the netlist. Every part runs; the target fails if any part fails or
+# cannot run. SIGNOFF_FLAGS=--release applies the release bars instead of recording.
 SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) / 2 > 1 ? $$(nproc) / 2 : 1 )))
-SIGNOFF_RECORD ?= --record
-SIGNOFF_OWN := sim-x clock-checks final-check views-check
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_OWN := sim-x clock-checks final-check views-check model-check
 
-signoff: final
+signoff: final views
 	@mkdir -p $(BUILD)/signoff
 	@start=$$(date +%s); \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff/func.log 2>&1 & func_pid=$$!; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) -D workload=shift > $(BUILD)/signoff/shift.log 2>&1 & shift_pid=$$!; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/func.log 2>&1 & func_pid=$$!; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D workload=shift > $(BUILD)/signoff/shift.log 2>&1 & shift_pid=$$!; \
 	echo "sign-off: func and shift workloads on $(SIGNOFF_JOBS) cores each (logs in $(BUILD)/signoff)"; \
 	wait $$func_pid; func=$$?; wait $$shift_pid; shift=$$?; \
 	for mode in func shift; do echo "== $$mode"; grep -E '^(FAIL|ERROR|OPEN)|^SIGNOFF ' $(BUILD)/signoff/$$mode.log | tail -40; done; \

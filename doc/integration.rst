@@ -1,20 +1,25 @@
 Sandpiper-TLB integration notes
 ===============================
 
-Sandpiper-TLB is a hard block, ``sandpiper_tlb``, placed once in every
-ray-tracing core, 64 times on the chip. It abuts the traversal units on its
-north edge and sits on the core's node-data return bus, which enters its west
-edge and leaves its east edge. Its AXI4 read port to L2, fault record, AHB-Lite
-slave, clocks, resets and scan pins are on the south edge. Port behaviour is
-specified in *Sandpiper-TLB interface*, and the internal organization,
-floorplan and clocking in *Sandpiper-TLB plan*.
+Sandpiper-TLB is a hard block, ``sandpiper_tlb``, of 231.12 x 115.56 um in
+ASAP7. It is placed once in every ray-tracing core, 64 times on the chip. It
+abuts the traversal units on its north edge and sits on the core's node-data
+return bus, which enters its west edge and leaves its east edge. Its AXI4 read
+port to L2, fault record, AHB-Lite slave, clocks, resets and scan pins are on
+the south edge. Port behaviour is specified in *Sandpiper-TLB interface*, and
+the internal organization, floorplan and clocking in *Sandpiper-TLB plan*.
+
+The final layout is run route_eco. Its whole sign-off ran in two runs, one for
+each workload: signoff_func_whole (functional) and signoff_shift_whole (shift).
+The clock and scan figures of the layout come from ``make clock-checks`` and
+``make final-check`` on route_eco.
 
 Views
 -----
 
 ``make views`` builds every view from the final routed database into
 ``build/views``. Each timing view is written in a session with one corner
-loaded, since with two the fast view takes the slow clock arrivals.
+loaded, because with two the fast view takes the slow clock arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +29,8 @@ loaded, since with two the fast view takes the slow clock arrivals.
      - Contents
    * - GDS
      - ``sandpiper_tlb.gds``
-     - full layout with the standard cells merged; the eleven sram macros are
-       placed as empty cells of their own names
+     - full layout with the standard cells merged. The eleven SRAM macros are
+       placed as empty cells of their own names.
    * - LEF
      - ``sandpiper_tlb.lef``
      - outline, signal pins with their layers, obstructions over the whole
@@ -33,14 +38,14 @@ loaded, since with two the fast view takes the slow clock arrivals.
    * - Liberty
      - ``sandpiper_tlb_{func,shift}_{ss,ff}.lib``
      - timing model for each mode at SS (0.63 V, 100 C) and FF, written without
-       input driving cells, so the chip's own drivers are added once
+       input driving cells so that the chip's own drivers are counted once
    * - Netlist
      - ``sandpiper_tlb.v``
      - final Verilog netlist with the scan chains stitched
    * - SPEF
      - ``sandpiper_tlb_{ss,ff}.spef``
-     - parasitics of the routed layout; the kit's extraction rules have one
-       model, so both corners carry the same values
+     - parasitics of the routed layout. The kit's extraction rules have one
+       model, so both corners carry the same values.
    * - SDC
      - ``sandpiper_tlb_{func,shift}_{ss,ff}.sdc``
      - the constraints as applied for each mode and corner, with ``scan_trim``
@@ -56,45 +61,117 @@ loaded, since with two the fast view takes the slow clock arrivals.
 
 ``make views-check`` reads each Liberty file and fails unless it holds every
 port of the netlist, marks the clock ports as clocks and gives a faster
-clock-to-output at FF than at SS. The timing models leave out the exceptions
-that use ``-to`` or ``-through`` (the bound and false path on ``scan_out``), so
-they can be tighter than the SDC there.
+clock-to-output at FF than at SS.
 
-The block's sign-off status and figures are in the README.
+The text views (Liberty, SDC, LEF, pin order and scan group map) are also
+committed in ``views/``, and the sign-off's rebuilt check fails when a build
+gives other figures. GDS, SPEF and the netlist are build products only.
+``make model-check`` times every port from each Liberty model and from the
+netlist with its SPEF, and fails on a difference over 5 ps or 1% of the delay
+(see Liberty model).
 
 Pins
 ----
 
-.. list-table::
+Every signal pin sits on the block edge. Within a group the ports follow the
+order in which the block declares them, each bus from bit 0 upwards, apart from
+a few pairs of neighbouring bits that exchanged places. The full order, with
+the layer and centre of every pin, is the pin-order view. Neighbouring pins on
+the north and south edges mostly alternate between M5 and M7, so the pitch on
+each layer is about twice the mean pitch below.
+
+.. list-table:: Pins of run route_eco, in pin order
    :header-rows: 1
 
    * - Edge
-     - Pins, in order
-     - Count
+     - Group
+     - Pins
      - Layers
+     - First to last pin (um)
+     - Mean pitch (um)
    * - North
-     - traversal ports 0 to 3 from west to east, each within its own 53 um
-       slice
-     - 496
+     - traversal port 0 (``tp0_*``)
+     - 124
      - M5, M7
-   * - West
-     - ``nd_in[543:0]``
-     - 544
-     - M4, M6
+     - x 4.092 to 53.840
+     - 0.40
+   * - North
+     - traversal port 1 (``tp1_*``)
+     - 124
+     - M5, M7
+     - x 61.884 to 111.376
+     - 0.40
+   * - North
+     - traversal port 2 (``tp2_*``)
+     - 124
+     - M5, M7
+     - x 119.772 to 169.168
+     - 0.40
+   * - North
+     - traversal port 3 (``tp3_*``)
+     - 124
+     - M5, M7
+     - x 177.516 to 226.896
+     - 0.40
    * - East
-     - ``nd_out[543:0]``
+     - ``nd_out[0]`` to ``nd_out[543]``, south to north
      - 544
-     - M4, M6
+     - M6 (434), M4 (110)
+     - y 4.112 to 111.440
+     - 0.198
    * - South
-     - AXI4 and fault record on the west half, then ``clk``, ``rst_n``,
-       ``hclk`` and ``hresetn`` near the middle, then AHB-Lite and scan
-     - 324
+     - AXI4 read (``axi_*``)
+     - 116
      - M5, M7
+     - x 63.372 to 109.328
+     - 0.40
+   * - South
+     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``
+     - 4
+     - M5, M7
+     - x 113.292 to 117.840
+     - 1.52
+   * - South
+     - fault record (``flt_*``)
+     - 66
+     - M5, M7
+     - x 121.740 to 147.728
+     - 0.40
+   * - South
+     - AHB-Lite (``ahb_*``)
+     - 86
+     - M5, M7
+     - x 148.140 to 182.352
+     - 0.40
+   * - South
+     - scan (``scan_clk``, ``scan_en``, ``scan_trim``, ``scan_in``,
+       ``scan_out``)
+     - 52
+     - M5, M7
+     - x 182.556 to 202.960
+     - 0.40
+   * - West
+     - ``nd_in[0]`` to ``nd_in[543]``, south to north
+     - 544
+     - M6 (434), M4 (110)
+     - y 4.112 to 111.440
+     - 0.198
 
-``nd_in[i]`` and ``nd_out[i]`` are at the same height, so blocks that abut on
-the west and east line up bit for bit. The exact position of every pin is in
-the pin order delivered with the layout. The traversal units abut the north
-edge with their pins at the same positions.
+Each traversal port lies within its own quarter of the north edge, port 0
+westmost, and the traversal units abut with their pins at the same positions.
+``nd_in[i]`` and ``nd_out[i]`` are at the same height and on the same layer,
+so blocks that abut on the west and east line up bit for bit. The bus bits at
+the height of a macro row run on M6, and M4 carries only bits above y 44.4 um.
+
+Pass-through bus
+----------------
+
+The 544-bit node-data return bus (512 data bits and 32 bits of tag and valid)
+crosses the block in exactly two flop stages on ``clk``, so ``nd_out`` equals
+``nd_in`` two cycles earlier. The first stage is a column at the west edge and
+the second a column at the east edge. The stages have no reset and no enable,
+and both are in the scan chains. The blocks to the west and east abut, with no
+wiring of the chip's between them.
 
 AXI4 tie-offs
 -------------
@@ -124,142 +201,635 @@ signals that it does not have are tied at the L2 port:
    * - RLAST
      - not read
 
-Read data may return in any order between IDs. The L2 port and the fault-record
-receiver must be reset with the same ``rst_n`` as the block, because a read
-outstanding at a core reset is abandoned and no beat for it may arrive
-afterwards.
+Read data may return in any order between IDs.
 
-Clocks and resets
------------------
+Port timing
+-----------
+
+Every data and valid input goes straight into a register and every output
+comes straight from one. The ready inputs (``tpN_rsp_ready``, ``axi_arready``,
+``flt_ready``) and the AHB-Lite control inputs (``ahb_hsel``, ``ahb_htrans``,
+``ahb_hready``) act inside the cycle in which they arrive, so the neighbour
+must meet the same times on them as on data.
+
+In ``func`` each port is timed against the clock at a reference register at
+the mean insertion delay of its domain. The block therefore assumes that the
+neighbour's registers are clocked at that same insertion delay. The budgets are
+the specification's (*Sandpiper-TLB plan*, section "Port budgets"). The budget
+inside the block is the period less the external delay and the setup
+uncertainty.
+
+.. list-table:: Port delays in func
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input delay, max and min (ps)
+     - Output delay, max and min (ps)
+     - Budget inside the block (ps)
+     - Driver and load
+   * - Traversal ports, north
+     - ``clk``
+     - 360, 0
+     - 360, 0
+     - 522
+     - BUFx2, 4 fF
+   * - ``nd_in`` west, ``nd_out`` east
+     - ``clk``
+     - 410, 0
+     - 410, 0
+     - 472 from pin to stage and from stage to pin
+     - BUFx2, 4 fF
+   * - AXI4 read, south
+     - ``clk``
+     - 500, 0
+     - 500, 0
+     - 382
+     - BUFx2, 8 fF
+   * - Fault record, south
+     - ``clk``
+     - 500, 0
+     - 500, 0
+     - 382
+     - BUFx2, 8 fF
+   * - AHB-Lite, south
+     - ``hclk``
+     - 1,250, 0
+     - 1,250, 0
+     - 1,175
+     - BUFx2, 8 fF
+
+The other pins carry no budget in ``func``. ``rst_n`` and ``hresetn`` are
+bounded to 909 ps and 2,500 ps from the pin to their synchronizers, and
+``scan_in`` and ``scan_out`` to 909 ps. None of them has a hold check.
+``scan_out`` has a 4 fF load in both modes.
+
+In ``shift`` the budgets are the tester's window. Each port is timed against
+the mean clock arrival of the shift-clock group whose registers it reaches, or
+the earliest group in stagger order where it reaches several. ``scan_en``,
+``scan_trim`` and the three clock pins carry no window.
+
+.. list-table:: Port delays in shift
+   :header-rows: 1
+
+   * - Ports
+     - Delay, max and min (ps)
+     - Meaning
+   * - every other input, ``scan_in``, ``rst_n`` and ``hresetn`` included
+     - 3,000, 1,500
+     - the input changes 1.5 ns to 3 ns after the group's edge
+   * - every output, ``scan_out`` included
+     - 1,000, 0
+     - the output is strobed 1 ns before the group's next edge
+
+The group's edge comes one stagger step a group plus the group's tree after
+``scan_clk`` at the pin (see Scan). The chip's shift timing against the
+tester's edge must therefore use the block's shift Liberty models, which carry
+that latency, and not the windows above.
+
+Liberty model
+~~~~~~~~~~~~~
+
+The ``func`` models carry the clock insertion delay of ``clk`` and ``hclk``,
+and the ``shift`` models that of ``scan_clk``. The chip's tree must balance the
+neighbouring registers against it. The models leave out the exceptions that use
+``-to`` or ``-through`` (the bound and the false hold path on ``scan_out``), so
+they can be tighter than the SDC there. The table gives the models' worst input
+setup and hold and their latest and earliest clock-to-output for each
+interface, mode and corner.
+
+.. list-table:: Liberty model figures against the netlist, in ps, run model_check_eco (``make model-check``)
+   :header-rows: 1
+
+   * - Interface
+     - Mode
+     - Corner
+     - Input setup, model (netlist)
+     - Input hold, model (netlist)
+     - Clock to output max, model (netlist)
+     - Clock to output min, model (netlist)
+   * - Traversal ports
+     - func
+     - SS
+     - 157.1 (157.1)
+     - 241.3 (241.3)
+     - 661.7 (694.3)
+     - 444.1 (421.9)
+   * - Node-data bus
+     - func
+     - SS
+     - -29.0 (-29.0)
+     - 223.0 (223.0)
+     - 653.9 (686.2)
+     - 428.9 (407.5)
+   * - AXI4 read
+     - func
+     - SS
+     - 29.3 (29.3)
+     - 252.6 (252.6)
+     - 558.5 (585.9)
+     - 467.4 (444.3)
+   * - Fault record
+     - func
+     - SS
+     - -57.6 (-57.6)
+     - 228.5 (228.5)
+     - 622.3 (652.8)
+     - 459.4 (436.6)
+   * - AHB-Lite
+     - func
+     - SS
+     - 234.3 (234.3)
+     - 133.9 (133.9)
+     - 398.4 (418.1)
+     - 329.5 (313.1)
+   * - Scan
+     - func
+     - SS
+     - none
+     - none
+     - 586.0 (614.9)
+     - 325.1 (309.0)
+   * - Traversal ports
+     - func
+     - FF
+     - 67.4 (67.4)
+     - 164.8 (164.8)
+     - 361.7 (379.3)
+     - 259.4 (246.6)
+   * - Node-data bus
+     - func
+     - FF
+     - -49.0 (-49.0)
+     - 163.1 (163.1)
+     - 374.3 (392.6)
+     - 254.6 (242.0)
+   * - AXI4 read
+     - func
+     - FF
+     - -1.3 (-1.3)
+     - 172.9 (172.9)
+     - 306.6 (321.4)
+     - 267.6 (254.3)
+   * - Fault record
+     - func
+     - FF
+     - -56.7 (-56.7)
+     - 159.8 (159.8)
+     - 348.8 (365.9)
+     - 265.1 (252.0)
+   * - AHB-Lite
+     - func
+     - FF
+     - 131.2 (131.1)
+     - 89.0 (89.0)
+     - 206.3 (216.5)
+     - 177.9 (169.1)
+   * - Scan
+     - func
+     - FF
+     - none
+     - none
+     - 327.9 (343.8)
+     - 174.5 (165.8)
+   * - Traversal ports
+     - shift
+     - SS
+     - 305.2 (305.2)
+     - 968.7 (968.7)
+     - 1354.3 (1421.7)
+     - 426.7 (405.4)
+   * - Node-data bus
+     - shift
+     - SS
+     - 123.6 (123.6)
+     - 673.0 (673.0)
+     - 1346.8 (1413.6)
+     - 597.4 (568.4)
+   * - AXI4 read
+     - shift
+     - SS
+     - 205.8 (205.8)
+     - 445.4 (445.4)
+     - 965.5 (1013.4)
+     - 627.2 (596.7)
+   * - Fault record
+     - shift
+     - SS
+     - -90.7 (-90.7)
+     - 955.9 (955.9)
+     - 1314.5 (1380.2)
+     - 459.7 (437.2)
+   * - AHB-Lite
+     - shift
+     - SS
+     - 230.9 (230.9)
+     - 224.6 (224.6)
+     - 484.7 (508.8)
+     - 412.0 (391.6)
+   * - Scan
+     - shift
+     - SS
+     - 357.0 (357.0)
+     - 882.0 (882.0)
+     - 1264.2 (1327.4)
+     - 407.7 (387.4)
+   * - Resets
+     - shift
+     - SS
+     - 27.4 (27.4)
+     - 521.0 (521.0)
+     - none
+     - none
+   * - Traversal ports
+     - shift
+     - FF
+     - 220.1 (220.1)
+     - 938.3 (938.3)
+     - 1098.1 (1152.9)
+     - 235.7 (224.0)
+   * - Node-data bus
+     - shift
+     - FF
+     - 100.1 (100.1)
+     - 661.4 (661.4)
+     - 1098.5 (1153.1)
+     - 452.6 (430.4)
+   * - AXI4 read
+     - shift
+     - FF
+     - 158.1 (158.1)
+     - 391.8 (391.8)
+     - 774.8 (813.4)
+     - 464.1 (441.2)
+   * - Fault record
+     - shift
+     - FF
+     - -123.4 (-123.4)
+     - 933.4 (933.4)
+     - 1072.6 (1126.2)
+     - 251.4 (238.8)
+   * - AHB-Lite
+     - shift
+     - FF
+     - 171.4 (171.4)
+     - 128.9 (128.9)
+     - 244.4 (256.4)
+     - 214.5 (203.9)
+   * - Scan
+     - shift
+     - FF
+     - 218.1 (218.1)
+     - 884.9 (884.9)
+     - 1064.1 (1117.3)
+     - 211.1 (200.6)
+   * - Resets
+     - shift
+     - FF
+     - 74.0 (74.0)
+     - 438.2 (438.2)
+     - none
+     - none
+
+Input setup and hold are the times before and after the port clock's edge at
+the block's pin in which an input must be stable, and the clock-to-output
+figures are an output's latest and earliest change after that edge, each the
+worst of the interface's ports. Each is read once from the Liberty model and once
+from the block's netlist with its extracted parasitics under the mode's
+constraints, with zero port delays and the SDC's loads (``make model-check``).
+
+The input figures agree within 0.01 ps except on ``axi_arready`` in ``shift``
+(3.5 ps at SS, 5.9 ps at FF). The clock-to-output figures do not. Every model's
+latest clock-to-output is earlier than the netlist's and its earliest is later,
+by up to 33 ps in ``func`` and 68 ps in ``shift`` at SS (18 ps and 55 ps at
+FF). In ``func`` each difference is half the spread between the early and late
+clock arrival at the launching register, that is, the model's output arcs take
+the clock tree without its 5% derates. The models are therefore optimistic at
+every output, for setup and for hold, and the model check fails on them. Until
+the views are mended, a chip must time the block's outputs from the netlist
+and its SPEF, or add the differences of the table to the model's arcs.
+
+``rst_n``, ``hresetn`` and ``scan_in`` in ``func`` are bounded by a maximum
+delay that ignores clock latency. A Liberty arc cannot say that, so the model's
+setup arcs at these ports subtract the capture register's insertion delay and
+read up to 299 ps (``scan_in``), 171 ps (``rst_n``) and 171 ps (``hresetn``)
+looser than the netlist at SS.
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
-     - Clock or reset
+     - Clock
+     - Period
+     - Setup and hold uncertainty
+     - Mode
    * - ``clk``
-     - core clock, 1.1 GHz
+     - core clock
+     - 909 ps (1.1 GHz)
+     - 27.3 ps and 8 ps
+     - func
    * - ``hclk``
-     - fabric clock, 400 MHz, asynchronous to ``clk``
+     - fabric clock, asynchronous to ``clk``
+     - 2,500 ps (400 MHz)
+     - 75 ps and 8 ps
+     - func
    * - ``scan_clk``
-     - shift clock from the test pin, 200 MHz, asynchronous to both
-   * - ``rst_n``
-     - core reset, active low, asynchronous at the pin
-   * - ``hresetn``
-     - fabric reset, active low, asynchronous at the pin
+     - shift clock from the test pin, asynchronous to both, which the block
+       turns into the four group clocks
+     - 5,000 ps (200 MHz)
+     - 150 ps and 8 ps
+     - shift
 
-Each reset is synchronized inside the block, so the chip can assert and release
-it at any time. The minimum low times, and what a reset of one domain alone
-does, are given in *Sandpiper-TLB interface*, section "Clocks and resets". After
-``rst_n`` rises the block clears its SRAMs before it accepts a request, so
-``tpN_req_ready`` stays 0 for up to 300 cycles. The two resets may be released
-in either order.
+Cell and net delays are derated by 5% early and late in both modes. The block
+builds its own clock trees. In ``func`` the four group trees of ``clk`` are
+balanced to one insertion delay.
 
-The block builds its own clock trees. The Liberty model gives the clock
-insertion delay of ``clk`` and ``hclk`` to the port registers, which the chip's
-tree must balance against the neighbouring port registers.
+.. list-table:: Clock insertion delay and skew, run route_eco (``make clock-checks``)
+   :header-rows: 1
 
-Scan
-----
+   * - Figure
+     - SS
+     - FF
+   * - ``clk`` insertion delay, mean of each group tree
+     - 358.9 to 362.2 ps
+     - 219.6 to 222.2 ps
+   * - ``clk`` insertion delay, earliest to latest clock pin
+     - 349.4 to 376.7 ps
+     - 212.7 to 234.2 ps
+   * - ``clk`` skew over its 13,569 register and SRAM clock pins (limit 45.5 ps)
+     - 27.4 ps
+     - 21.4 ps
+   * - ``hclk`` insertion delay, mean over its 642 register clock pins
+     - 223.7 ps
+     - 127.7 ps
+   * - ``hclk`` insertion delay, earliest to latest clock pin
+     - 221.2 to 226.6 ps
+     - 125.3 to 130.5 ps
 
-The block has 24 chains from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` at
-1 selects shift, and every register then runs on one of four shift-clock groups
-that the block derives from ``scan_clk``, each 250 ps after the one before.
-Clock gates and SRAM enables are handled inside the block.
+The insertion delays are late arrivals after the edge at the clock pin, with
+the 5% derates.
 
-``scan_trim[1:0]`` sets the stagger taps and must be static. The chip sets it
-from its process monitor:
+Shift clocks
+~~~~~~~~~~~~
+
+In ``shift`` every register runs on one of four group clocks. The clock of
+group g is ``scan_clk`` after g stagger steps of a delay line, so the groups'
+edges follow each other by about 250 ps. ``scan_trim[1:0]`` selects the delay
+taps and must be static. The chip sets it from its process monitor:
 
 .. list-table::
    :header-rows: 1
 
    * - Process monitor reading
      - ``scan_trim``
+     - Timed in sign-off
+     - Stagger measured
    * - slow (SS)
      - 0
+     - at SS
+     - at SS
    * - typical
      - 1
+     - at TT
+     - no
    * - between typical and fast
      - 2
+     - no
+     - no
    * - fast (FF)
      - 3
+     - at FF
+     - at FF
 
-The block is signed off in shift at SS with 0 and at FF with 3. In shift each
-port is constrained from the mean clock arrival of the group whose registers it
-reaches (the earliest in stagger order where it reaches several), which comes
-250 ps a group plus the group's tree after ``scan_clk`` at the pin. The chip's
-shift timing against the tester's edge must therefore use the block's shift
-Liberty models, which carry that latency, and not the block's port windows. The
-scan group map delivered with the layout gives the chain order and group of every
-register, and is needed by the pattern generator and by the chip's shift-mode
-timing.
+Each step must be 250 ps within 10%. The steps are measured as the difference
+of the mean clock arrivals of adjacent groups, without the derates, since the
+stagger is a designed delay.
 
-Pass-through bus
-----------------
+.. list-table:: Stagger steps, run route_eco (``make clock-checks``)
+   :header-rows: 1
 
-The 544-bit node-data return bus (512 data bits and 32 bits of tag and valid)
-crosses the block in exactly two flop stages on ``clk``, so ``nd_out`` equals
-``nd_in`` two cycles earlier. The first stage stands at the west edge and the
-second at the east edge. The stages have no reset and no enable, and both are
-in the scan chains. The blocks to the west and east abut, with no wiring of
-the chip's between them.
+   * - Step
+     - SS, ``scan_trim`` 0
+     - FF, ``scan_trim`` 3
+     - Limit
+   * - group 0 to group 1
+     - 240.8 ps
+     - 255.1 ps
+     - 225 to 275 ps
+   * - group 1 to group 2
+     - 258.3 ps
+     - 267.6 ps
+     - 225 to 275 ps
+   * - group 2 to group 3
+     - 251.8 ps
+     - 257.1 ps
+     - 225 to 275 ps
 
-Power
------
+Resets
+------
 
-VDD and VSS are fed from the chip's bump array, at 50 um pitch for each rail,
-over the block. The block's own grid reaches M9 under the bumps, with 2 um M9
-straps of each net every 6.25 um. The LEF obstructs every layer over the whole
-block, so no signal of the chip is routed over it.
-
-The block's IR-drop limits are measured from the bump footprints on M9. They are
-2.4% for the functional workload at its own power (3% at 1.25 times it) and 3%
-for shift. The drop above M9 (bumps, package and the chip's supply) belongs to
-the chip and adds to the block's, so the chip's budget for each rail must hold
-its own share and the block's together.
-
-Neighbours
-----------
-
-The port budgets are the specification's. The block assumes that its inputs
-arrive and its outputs are captured as follows, with the clock at the
-neighbouring registers at the same insertion delay as its own:
+Both resets are active low and asynchronous at the pin. Each is synchronized
+inside its own domain by three flops, so the chip can assert and release it at
+any time. The minimum lengths hold with both clocks running and are the
+specification's (*Sandpiper-TLB interface*, section "Clocks and resets").
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Neighbour
-     - Input valid after the edge
-     - Output needed before the edge
-     - Driver and load assumed
-   * - Traversal ports
-     - traversal units, north
-     - 360 ps
-     - 360 ps
-     - BUFx2, 4 fF
-   * - ``nd_in``, ``nd_out``
-     - bus stages of the core, west and east
-     - 410 ps
-     - 410 ps
-     - BUFx2, 4 fF
-   * - AXI4 read
-     - L2, south
-     - 500 ps
-     - 500 ps
-     - BUFx2, 8 fF
-   * - Fault record
-     - fault receiver, south
-     - 500 ps
-     - 500 ps
-     - BUFx2, 8 fF
-   * - AHB-Lite
-     - fabric, south
-     - 1.25 ns
-     - 1.25 ns
-     - BUFx2, 8 fF
+   * - Pin
+     - Domain
+     - Minimum low time
+     - At release
+   * - ``rst_n``
+     - core, and its copy in the fabric domain
+     - 16 cycles of ``clk`` and 4 cycles of ``hclk``
+     - ``tpN_req_ready`` stays 0 while the block clears its SRAMs and rises at
+       most 300 cycles of ``clk`` after ``rst_n`` rises
+   * - ``hresetn``
+     - fabric
+     - 8 cycles of ``hclk``
+     - ``ahb_hreadyout`` is 1 while ``hresetn`` is low
 
-The ready inputs (``tpN_rsp_ready``, ``axi_arready``, ``flt_ready``) and the
-AHB-Lite control inputs act inside the cycle in which they arrive, so the
-neighbour must meet these times on them exactly as on data. Every other input
-goes straight into a register and every output comes straight from one.
+The two resets may be released in either order. The L2 port and the
+fault-record receiver must be reset with the same ``rst_n`` as the block,
+because a read outstanding at a core reset is abandoned and no beat for it may
+arrive afterwards. Both resets are held at 1 in ``shift``.
+
+Scan
+----
+
+The block has 24 chains from ``scan_in[i]`` to ``scan_out[i]``, six in each
+shift-clock group. Fabric registers count in group 0. Clock gates open and the
+SRAM chip enables are held off while ``scan_en`` is 1.
+
+.. list-table:: Scan chains and groups, run route_eco (``make final-check``, ``make clock-checks``)
+   :header-rows: 1
+
+   * - Group
+     - Chains
+     - Flops a chain, in chain order
+     - Flops in the group
+     - Mean clock arrival after ``scan_clk``, SS and FF
+   * - 0
+     - 0 to 5
+     - 608, 608, 608, 608, 607, 607
+     - 3,646 (25.68%)
+     - 289.1 ps, 169.3 ps
+   * - 1
+     - 6 to 11
+     - 588, 587, 587, 587, 587, 587
+     - 3,523 (24.81%)
+     - 529.9 ps, 424.4 ps
+   * - 2
+     - 12 to 17
+     - 585, 585, 585, 585, 585, 584
+     - 3,509 (24.71%)
+     - 788.3 ps, 692.0 ps
+   * - 3
+     - 18 to 23
+     - 587, 587, 587, 587, 587, 587
+     - 3,522 (24.80%)
+     - 1,040.1 ps, 949.0 ps
+
+The chains hold 14,200 flops, 584 to 608 a chain (ratio 1.041). A chain of odd
+length delivers its data inverted (*Sandpiper-TLB interface*, section "Scan").
+
+The scan group map gives the chain order and group of every register and is
+needed by the pattern generator and by the chip's shift-mode timing. Lines
+that begin with ``#`` are comments. Every other line holds four fields
+separated by spaces:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Contents
+   * - ``instance``
+     - instance name in the final netlist, with its brackets escaped
+   * - ``group``
+     - shift-clock group, 0 to 3
+   * - ``chain``
+     - chain number i, 0 to 23, from ``scan_in[i]`` to ``scan_out[i]``
+   * - ``position``
+     - place in the chain, 0 for the register next to ``scan_in[i]``
+
+The tester drives ``scan_clk`` alone. The block derives the four group clocks
+from it and no group clock has a pin. ``scan_en`` at 1 selects shift, and the
+root clock muxes then pass the group clocks to every register of both domains.
+At-speed capture runs in ``func`` with ``scan_en`` at 0 on ``clk`` and
+``hclk``. Both modes hold ``scan_en`` as a constant, so its transitions are not
+timed and it should change only while ``clk``, ``hclk`` and ``scan_clk`` are
+stopped. During shift ``scan_trim`` stays at the chip's setting and both
+resets are held at 1. The tester changes every input 1.5 ns to 3 ns after the
+group's edge and strobes every output 1 ns before the next edge (see Port
+timing).
+
+Power
+-----
+
+VDD and VSS are fed from the chip's bump array over the block. The bumps of
+each rail are 50 um apart, the two rails offset by half a pitch in both
+directions, and the array is centred on the die, which puts 15 VDD and 8 VSS
+bumps over the block. Each bump is a 16 um square and feeds every M9 strap of
+its own net under it. The block's grid reaches M9 under the bumps, with 2 um M8
+and M9 straps of each net every 6.25 um. The LEF obstructs every layer over the
+whole block, so no signal of the chip is routed over it.
+
+The sign-off assumes these feed points on M9, in block coordinates:
+
+.. list-table:: Feed points of runs signoff_func_whole and signoff_shift_whole
+   :header-rows: 1
+
+   * - Net
+     - Bumps
+     - M9 straps fed, x (um)
+     - Feed rows, y (um), every 2 um
+     - Feed points
+   * - VDD
+     - 5 columns of 3
+     - 12.455 and 18.705, then every 50 um to 212.455 and 218.705
+     - 2.78 to 14.78, 50.78 to 64.78, 100.78 to 112.78
+     - 220
+   * - VSS
+     - 4 columns of 2
+     - 34.33, 40.58 and 46.83, then every 50 um to 184.33, 190.58 and 196.83
+     - 25.78 to 39.78, 75.78 to 89.78
+     - 192
+
+The drop figures hold only where the chip's bumps stand at these positions over
+the block.
+
+The static drop is measured from the bump footprints on M9 at SS (0.63 V), so
+3% is 18.9 mV. The functional workload is judged at 1.25 times its power,
+which gives the block a limit of 2.4% at its own power. The drop above M9
+(bumps, package and the chip's supply) belongs to the chip and adds to the
+block's, so the chip's part of each rail's 3% is what the block leaves. Static
+drop scales with current, so the functional remainder is taken at 1.25 times
+the power.
+
+.. list-table:: Power and static drop at SS
+   :header-rows: 1
+
+   * - Workload
+     - Power
+     - Drop, VDD and VSS
+     - Block's limit
+     - Left to the chip of 3%, VDD and VSS
+     - Run
+   * - func
+     - 61.5 mW
+     - 1.39% (8.74 mV), 1.21% (7.64 mV)
+     - 2.4%
+     - 3% less 1.25 times the drop, 1.27% (8.0 mV) and 1.48% (9.4 mV)
+     - signoff_func_whole
+   * - shift
+     - 22.8 mW
+     - 0.38% (2.39 mV), 0.33% (2.08 mV)
+     - 3%
+     - 2.62% (16.5 mV) and 2.67% (16.8 mV)
+     - signoff_shift_whole
+
+In both workloads the worst point is the replay queue's register file, at x
+137.38 um, y 15.02 um. The functional workload has all four ports hitting every
+cycle, the walkers busy and the pass-through bus toggling at 50%. The shift
+workload shifts random data through every chain with every SRAM deselected.
+
+SRAM estimates
+--------------
+
+The SRAM power is the specification's estimate (*Sandpiper-TLB plan*, section
+"Power grid and IR drop"). The kit's Liberty charges every clock edge of a
+macro whether or not it is enabled, and that figure is at least the
+specification's in both workloads, so the sign-off counts the Liberty's power
+and adds nothing. The power and drop figures above are therefore estimates that
+rest on it.
+
+.. list-table:: SRAM power, Liberty figures of runs signoff_func_whole and signoff_shift_whole
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Specification, accessed every cycle and deselected
+     - Liberty at ``clk`` (func)
+     - Liberty at ``scan_clk`` (shift)
+   * - ``fakeram7_128x64`` (bank ways)
+     - 8
+     - 3.0 mW, 0.3 mW
+     - 3.09 mW
+     - 0.67 mW
+   * - ``fakeram_256x64`` (walk cache)
+     - 2
+     - 3.0 mW, 0.3 mW
+     - 3.09 mW
+     - 0.67 mW
+   * - ``fakeregfile_64x64`` (replay queue)
+     - 1
+     - 3.0 mW, 0.3 mW
+     - 6.05 mW
+     - 1.21 mW
+
+The eleven macros take 37.0 mW of the 61.5 mW of the functional workload (run
+signoff_func_final). The kit's timing views of the macros are typical only, so
+their delays are derated by 10% early and late at every corner.

@@ -137,3 +137,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched during layout; the RTL leaves scan_in unread and scan_out low"
+
+# hand-off views of the release, rebuilt by make views
+[[rebuilt]]
+committed = "views/sandpiper_tlb_*.lib"
+built = "build/views/sandpiper_tlb_*.lib"
+
+[[rebuilt]]
+committed = "views/sandpiper_tlb_*.sdc"
+built = "build/views/sandpiper_tlb_*.sdc"
+
+[[rebuilt]]
+committed = "views/sandpiper_tlb.lef"
+built = "build/views/sandpiper_tlb.lef"
+
+[[rebuilt]]
+committed = "views/sandpiper_tlb.pins.txt"
+built = "build/views/sandpiper_tlb.pins.txt"
+
+[[rebuilt]]
+committed = "views/sandpiper_tlb.scan_map.txt"
+built = "build/views/sandpiper_tlb.scan_map.txt"
