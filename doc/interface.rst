@@ -471,7 +471,10 @@ the core has finished the command and the handshake has returned to idle. If
 the core domain is reset while a command is pending, the command is lost and
 CMD_LOST is set. CORE_RESET is 1 while the core domain is in reset as seen from
 ``hclk``; FAULT_STATUS then reads 0. FAULT_STATUS follows the core with a delay
-of a few ``hclk`` cycles.
+of a few ``hclk`` cycles. A fault record is counted in FAULT_STATUS no sooner
+than at the third rising edge of ``hclk`` after the rising edge of ``clk`` that
+follows its transfer: a read whose address phase ends at an earlier edge of
+``hclk`` returns the count without it.
 
 Scan
 ----

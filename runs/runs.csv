@@ -32,3 +32,5 @@ route_shift_mean,2026-12-25,557b969,final,13.4,0.0,8.9,0,0,,,layout with the shi
 signoff_shift_numeric,2026-12-25,557b969,signoff,,,,0,0,,,whole shift sign-off with the shift ports as scan_clk delays moved by the group mean arrival (layout route_shift_mean: func setup +13.4 ps SS hold +8.9 ps FF); stopped after slack: output_hold/shift failed at TT (-13.3 ps; 23 endpoints) and FF (-27.7 ps tp1_req_ready; 189 of 925) with no common-path credit; electrical 13/13; form replaced by reference pins (75236b5)
 signoff_shift_whole,2026-12-25,75236b5,signoff,27.1,,8.2,0,0,26708,,whole shift sign-off of route_eco (layout of 75236b5) in 7094 s: every check passed its items (slack 36/36 sdc 22 constrained 19 exceptions 3 clocks 22 electrical 13 DRC LVS IR power gatesim 24/24 coverage mutants equiv); verdict FAIL only on the five pending rows that no longer failed (removed) and on the die-area goal written as a formula over an existing figure (goals: error; fixed); figures in runs/signoff.csv
 signoff_func_whole,2026-12-25,6365c54,signoff,27.1,,8.2,0,0,26708,,whole functional sign-off of route_eco in 7767 s: 24 checks pass (slack 36/36 electrical 13/13 DRC LVS IR 1.39%/1.21% at 61.5 mW against 2.4% power gatesim 24/24 coverage mutants equiv goals 8/8); sdc constrained exceptions clocks not judged: the shift-mode audit session ran past its 120-minute time-out (patience 2; it took 110 minutes in signoff_shift_whole); patience now 3; rows in signoff/pending
+model_check_eco,2026-12-25,49cbf62,views,,,,,,,,Liberty models of route_eco against the netlist with its SPEF (make model-check; 35 s): input setup and hold agree within 0.01 ps but axi_arready in shift (5.9 ps at FF); every output's clock-to-output is narrower in the model than in the netlist by up to 32.7 ps func SS and 67.7 ps shift SS; rst_n hresetn scan_in setup in func 171 to 299 ps looser (max delay ignoring latency); 14906 items failed
+mutant_status,2026-12-25,49cbf62-dirty,signoff,,,,,,,,sign-off --only mutants (2 jobs, 645 s) with the FAULT_STATUS phase of +test=faults: 30/30 in all modules and 18/20 in control logic; 92 caught; 96 and 106 survive as equivalent at the ports

@@ -31,6 +31,7 @@ module tb_sandpiper;
   localparam int JOB_FABRIC_RESET = 8;
   localparam int JOB_CORE_RESET_VIEW = 9;
   localparam int JOB_WITHDRAW = 10;
+  localparam int JOB_COUNT_WATCH = 11;
 
   typedef struct packed {
     bit [3:0] ctx;
@@ -304,6 +305,20 @@ module tb_sandpiper;
   bit [63:0] fault_queue[$];
   longint fault_count = 0;
 
+  // the earliest read of a record in FAULT_STATUS: for each record accepted while count_watch is on, the
+  // edge of clk after its transfer, then the first edge of hclk after that one (-1 until it comes)
+  localparam int COUNT_WATCH_READS = 48;
+  localparam int COUNT_BURSTS = 14;
+  bit count_watch = 0;
+  int count_release_cycles = 0;
+  int count_skew_hclk = 0;
+  longint count_reference_cycle[$];
+  real count_reference_ns[$];
+  longint count_first_hclk[$];
+  longint hcycle = 0;
+  bit hready_before = 1;
+  longint status_read_hclk[$];
+
   localparam int SHIFTS = 2000;
   logic [23:0] shifted_out[SHIFTS];
   bit [23:0] shifted_in[SHIFTS];
@@ -392,6 +407,11 @@ module tb_sandpiper;
   always @(posedge clk) begin
     cycle++;
     rst_at_edge = rst_n === 1'b1;
+    while (count_reference_cycle.size() > 0 && count_reference_cycle[0] <= cycle) begin
+      void'(count_reference_cycle.pop_front());
+      count_reference_ns.push_back($realtime);
+      count_first_hclk.push_back(-1);
+    end
     #0.05;
     core_step();
   end
@@ -674,6 +694,7 @@ module tb_sandpiper;
       if (message != "") fail(message);
       fault_queue.push_back(flt_data);
       fault_count++;
+      if (count_watch) count_reference_cycle.push_back(cycle + 2);
     end
     last_flt_valid = flt_valid === 1'b1;
     last_flt_ready = ready;
@@ -711,6 +732,23 @@ module tb_sandpiper;
       end
     end
   endfunction
+
+  // the fabric port: numbers the edges of hclk and notes the edge that ends each address phase of a FAULT_STATUS
+  // read while count_watch is on. The bus is read just after the edge, before the master drives the next phase;
+  // hready_before is the ready that held through the cycle up to the edge.
+  always @(posedge hclk) begin
+    real edge_ns;
+    edge_ns = $realtime;
+    hcycle++;
+    foreach (count_first_hclk[i]) begin
+      if (count_first_hclk[i] < 0 && count_reference_ns[i] < edge_ns) count_first_hclk[i] = hcycle;
+    end
+    #0.05;
+    if (count_watch && ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && hready_before && ahb_hwrite === 1'b0
+        && ahb_haddr[11:2] == REG_FAULT_STATUS[11:2])
+      status_read_hclk.push_back(hcycle);
+    hready_before = ahb_hreadyout === 1'b1;
+  end
 
   // waiting
   task automatic measure_window(int length);
@@ -941,6 +979,60 @@ module tb_sandpiper;
     if (data[15:9] != 0 || data[7] != 0) fail($sformatf("FAULT_STATUS reserved bits set: %08h", data));
   endtask
 
+  // FAULT_STATUS read back to back, one read every second edge of hclk as the slave's wait state allows, while
+  // the records held behind flt_ready are let through after count_release_cycles. A read returns the register
+  // as it stands after the edge that ends its address phase, so a read that counts the n-th record let through
+  // must end its address phase no sooner than the third edge of hclk after the clk edge that follows that
+  // record's transfer (interface.rst, AHB-Lite registers).
+  task automatic do_count_watch(int parked);
+    int tags[$];
+    int response;
+    bit [31:0] data;
+    bit [15:0] base;
+    int seen;
+    int release_cycles;
+    base = 16'(model.fault_records);
+    count_reference_cycle.delete();
+    count_reference_ns.delete();
+    count_first_hclk.delete();
+    status_read_hclk.delete();
+    count_watch = 1;
+    wait_hclk(count_skew_hclk);
+    for (int i = 0; i < COUNT_WATCH_READS; i++) begin
+      int tag;
+      ahb.start(0, REG_FAULT_STATUS, 0, tag);
+      tags.push_back(tag);
+    end
+    release_cycles = count_release_cycles;
+    fork
+      begin
+        wait_cycles(release_cycles);
+        flt_hold = 0;
+      end
+    join_none
+    foreach (tags[i]) begin
+      longint read_hclk;
+      ahb.collect(tags[i], response, data);
+      if (status_read_hclk.size() == 0) begin
+        fail("FAULT_STATUS read with no address phase seen on the bus");
+        break;
+      end
+      read_hclk = status_read_hclk.pop_front();
+      if (response != RESPONSE_OKAY) fail("FAULT_STATUS read refused");
+      if (data[6:0] != 7'(parked)) fail($sformatf("FAULT_STATUS parked %0d, expected %0d", data[6:0], parked));
+      seen = int'(16'(data[31:16] - base));
+      if (seen > 0) begin
+        if (seen > count_first_hclk.size() || count_first_hclk[seen - 1] < 0)
+          fail($sformatf("FAULT_STATUS read at hclk edge %0d counts %0d new records before the clk edge after the transfer of the last",
+                         read_hclk, seen));
+        else if (read_hclk < count_first_hclk[seen - 1] + 2)
+          fail($sformatf("FAULT_STATUS read at hclk edge %0d counts new record %0d; it may count it from hclk edge %0d on", read_hclk,
+                         seen, count_first_hclk[seen - 1] + 2));
+      end
+    end
+    count_watch = 0;
+  endtask
+
   function automatic void fabric_reset_model();
     for (int c = 0; c < 16; c++) begin
       fabric_base[c] = 0;
@@ -1121,6 +1213,7 @@ module tb_sandpiper;
       JOB_FABRIC_CROSSING: do_fabric_reset_crossing(job.value);
       JOB_FABRIC_RESET: do_fabric_reset_with_transfer(12'(job.value));
       JOB_WITHDRAW: do_withdraw(job.op, job.ctx, job.vpn);
+      JOB_COUNT_WATCH: do_count_watch(job.value);
       default: do_core_reset_view();
     endcase
   endtask
@@ -1213,6 +1306,13 @@ module tb_sandpiper;
   task automatic check_registers();
     bit result;
     software(JOB_REGISTERS, 0, 0, 0, 0, result);
+  endtask
+
+  task automatic count_watch_reads(int parked, int release_cycles, int skew_hclk);
+    bit result;
+    count_release_cycles = release_cycles;
+    count_skew_hclk = skew_hclk;
+    software(JOB_COUNT_WATCH, 0, 0, 0, parked, result);
   endtask
 
   // resets
@@ -1756,6 +1856,35 @@ module tb_sandpiper;
     check_registers();
     for (int k = 0; k < 8; k++) send_page(k % PORTS, map_page(1, va_of(4, 12, 0, k), PAGE_4K));
     drain(5000);
+
+    // The bound is checked at the ports, as interface.rst states it, and not by an assertion on the fabric's
+    // register inside dut: the sign-off's bench may not reach inside dut, and gate simulation runs this bench
+    // on the flat netlist. Nine records (one in the channel, eight in the walkers) are held behind flt_ready and
+    // let through together, one every second clk edge, so that some record is transferred just before the core
+    // samples its status; a fabric register loaded before the synchronized request shows it two hclk edges sooner.
+    // The core samples its status on a handshake of its own, so the release and the first read are moved at
+    // random in each burst, and each burst's pages are resumed before the next.
+    phase("FAULT_STATUS counts a record no sooner than the third hclk edge after the clk edge that follows its transfer");
+    software_delay = 0;
+    for (int b = 0; b < COUNT_BURSTS; b++) begin
+      software_on = 0;
+      flt_hold = 1;
+      for (int k = 0; k < 9; k++) begin
+        page = map_page(1, va_of(10, b, 0, k), PAGE_4K);
+        break_page(page, 3, CAUSE_NOT_PRESENT, 0);
+        send_page(k % PORTS, page);
+      end
+      wait_offers(1000);
+      wait_cycles(600);
+      if (model.pending() != 9) fail($sformatf("%0d requests pending, 9 should be parked", model.pending()));
+      count_watch_reads(9, $urandom_range(24), $urandom_range(1));
+      check_fault_status(9);
+      software_on = 1;
+      drain(5000);
+    end
+    wait_cycles(100);
+    check_fault_status(0);
+    software_delay = 30;
   endtask
 
   // every port holds the same fourteen pages; the hits go first, so that no miss stands in their way
@@ -2491,7 +2620,8 @@ module tb_sandpiper;
   //   mtlb_hit_latency  largest main-TLB hit latency without contention
   //   workload          power load: hits on every port, walkers busy, bus toggling
   //   shift             scan shift with random data, then reset from the shifted state
-  //   faults            every fault cause, resume, abort, stalled fault channel, full replay queue, bus errors, registers
+  //   faults            every fault cause, resume, abort, stalled fault channel, full replay queue, bus errors, registers,
+  //                     earliest read of a record's count in FAULT_STATUS
   //   invalidate        remaps under traffic, invalidation by page, context and all, large pages, micro-TLB entries kept,
   //                     lookups held while walks drain
   //   collide           hits against main-TLB returns, slow rsp_ready, latency bound, merged misses, walk-cache reuse
