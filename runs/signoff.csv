@@ -11,11 +11,15 @@ sandpiper_tlb-func,cell_area_um2,10428.2
 sandpiper_tlb-func,core_area_um2,25964.1
 sandpiper_tlb-func,die_area_um2,26708.2
 sandpiper_tlb-func,die_aspect_ratio,2
+sandpiper_tlb-func,excepted_endpoints,23079
+sandpiper_tlb-func,exceptions,19
 sandpiper_tlb-func,hold_slack_ns,0.008201
+sandpiper_tlb-func,max_delays_ns,3.409
 sandpiper_tlb-func,period_ns,0.909
 sandpiper_tlb-func,power_mw,61.5057
 sandpiper_tlb-func,setup_slack_ns,0.027149
 sandpiper_tlb-func,synth_cells,50446
+sandpiper_tlb-func,timed_endpoints,61140
 sandpiper_tlb-func,wire_length_um,731634
 sandpiper_tlb-shift,bench_mtlb_hit_latency,6
 sandpiper_tlb-shift,bench_mtlb_hit_rate,4
