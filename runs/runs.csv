@@ -34,3 +34,5 @@ signoff_shift_whole,2026-12-25,75236b5,signoff,27.1,,8.2,0,0,26708,,whole shift 
 signoff_func_whole,2026-12-25,6365c54,signoff,27.1,,8.2,0,0,26708,,whole functional sign-off of route_eco in 7767 s: 24 checks pass (slack 36/36 electrical 13/13 DRC LVS IR 1.39%/1.21% at 61.5 mW against 2.4% power gatesim 24/24 coverage mutants equiv goals 8/8); sdc constrained exceptions clocks not judged: the shift-mode audit session ran past its 120-minute time-out (patience 2; it took 110 minutes in signoff_shift_whole); patience now 3; rows in signoff/pending
 model_check_eco,2026-12-25,49cbf62,views,,,,,,,,Liberty models of route_eco against the netlist with its SPEF (make model-check; 35 s): input setup and hold agree within 0.01 ps but axi_arready in shift (5.9 ps at FF); every output's clock-to-output is narrower in the model than in the netlist by up to 32.7 ps func SS and 67.7 ps shift SS; rst_n hresetn scan_in setup in func 171 to 299 ps looser (max delay ignoring latency); 14906 items failed
 mutant_status,2026-12-25,49cbf62-dirty,signoff,,,,,,,,sign-off --only mutants (2 jobs, 645 s) with the FAULT_STATUS phase of +test=faults: 30/30 in all modules and 18/20 in control logic; 92 caught; 96 and 106 survive as equivalent at the ports
+signoff_release,2026-12-25,b6b8403,signoff,27.1,,8.2,0,0,26708,,make signoff from a clean checkout with an empty build folder (153 min on 15 cores): layout identical to route_eco; func and shift SIGNOFF PASS side by side (28 passed each; sdc 22 constrained 19 exceptions 3 clocks 22 slack 36 electrical 13 DRC LVS IR 1.39%/1.21% func 0.38%/0.33% shift; audit about 125 min per workload); own checks passed (four-state, clocks, final-check, views-check)
+signoff_release_oom,2026-12-25,49cbf62,signoff,,,,,,,,make signoff --release started beside signoff_release's audits: both workloads killed by the kernel's out-of-memory killer after 414 s (python sign-off processes of 7 and 9 GB); own checks ran: model check failed as in model_check_eco

@@ -13,49 +13,55 @@ with full scan in 24 chains and four staggered shift-clock groups.
 
 ![Routed layout](doc/layout.png)
 
-**Status: RTL frozen at commit fce63c2 (die 231.12 x 115.56 um, 52.25% at
-the floorplan). Not yet signed off.**
+**Status: signed off. RTL frozen at commit fce63c2 (die 231.12 x 115.56 um,
+52.25% at the floorplan). One `make signoff` from a clean checkout of commit
+b6b8403 with an empty build folder (run signoff_release, 153 minutes on 15
+cores) rebuilt the layout of run route_eco byte for byte, gave SIGNOFF PASS in
+both workloads, and passed the project's own checks (four-state reset, clocks,
+floorplan and scan, views). `signoff/pending` is empty.**
 
-The figures come from the layout that `make final THREADS=8` builds from commit
-75236b5 (run route_eco, first built from df88ea8; the later changes to the shift
-constraints leave it unchanged; reports in `runs/final_reports.rst`) and from
-the two whole sign-off runs of it: the functional workload from commit 6365c54
-(run signoff_func_whole, `runs/signoff_func_whole.rst`) and the shift workload
-from commit 75236b5 (run signoff_shift_whole, `runs/signoff_shift_whole.rst`).
-Both workloads ran whole on the final layout. The shift run passed every item
-of every check; its verdict was FAIL only on five pending rows that no longer
-failed and on a goal written as a formula over a measured figure, both mended in
-6365c54. The functional run passed every check that finished, goals included;
-sdc, constrained, exceptions and clocks were not judged there, because the
-shift-mode timing audit, which both workloads run, outlasted the 120-minute
-time-out (it took 110 minutes in the shift run, where those checks passed).
-Patience is now 3; the four items stand in `signoff/pending` until a run passes
-them.
+Open: the hand-off Liberty models fail the project's model check (run
+model_check_eco). Their input arcs match the netlist within 0.01 ps, apart from
+one shift input and the ports bounded by a maximum delay, but every
+clock-to-output arc is narrower than the netlist's, by up to 33 ps in `func`
+and 68 ps in `shift` at SS, so `make signoff` at later commits, which runs that
+check, fails on it. The integration notes give the differences by interface.
+The release bars (`make signoff SIGNOFF_FLAGS=--release`) have not yet been
+applied in a whole run.
+
+The figures below come from run signoff_release unless the table names another
+run. Records are in `runs/` (`runs/signoff_release.rst`, and
+`runs/final_reports.rst` for the layout's own reports); `runs/runs.csv` lists
+every run with its commit.
 
 ## Targets and results
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Core clock 1.1 GHz, setup and hold at SS, TT and FF, func and shift | met, 36 of 36 slack items; setup +27.1 ps at SS, hold +8.2 ps at FF | signoff_func_whole, signoff_shift_whole |
+| Core clock 1.1 GHz, setup and hold at SS, TT and FF, func and shift | met, 36 of 36 slack items in each workload; setup +27.1 ps at SS, hold +8.2 ps at FF | signoff_release |
 | Micro-TLB hit rate, at least 4.0 a cycle | 4.000 | bench `+test=utlb_hit_rate` |
 | Main-TLB hit rate over four banks, at least 4.0 a cycle | 4.000 | bench `+test=mtlb_hit_rate` |
 | Micro-TLB hit latency 1, main-TLB hit latency at most 9 | 1 and 6 | bench `+test=utlb_hit_latency`, `+test=mtlb_hit_latency` |
 | Outline 2:1, 52% starting utilization | 231.12 x 115.56 um, 52.25%, frozen | route_eco (floorplan stage) |
 | SLVT at most 28% of cells | 2.4% | route_eco |
-| Signal routing M1 to M7, M8 and M9 power only | met, no router violation, no overflow | signoff_func_whole, route_eco |
-| DRC and LVS | pass (no class beyond a stock block's) | signoff_func_whole, signoff_shift_whole |
-| Static IR drop, functional at most 2.4% (3% at 1.25x) | 1.39% VDD, 1.21% VSS at 61.5 mW (estimate: SRAM power from Liberty, at least the specification's) | signoff_func_whole |
-| Static IR drop, shift at most 3% | 0.38% VDD, 0.33% VSS at 22.8 mW (estimate, as above) | signoff_shift_whole |
-| Slew, capacitance, fanout, port buffers | pass, 13 of 13 | signoff_func_whole, signoff_shift_whole |
-| Port budgets and constraints | pass: sdc 22 of 22, constrained 19, exceptions 3, clocks 22 (port registers within 14.2 ps of their mean arrival); **not judged** in the functional run (audit time-out, in `signoff/pending`) | signoff_shift_whole |
-| 24 chains within 5% | 584 to 608 flops, ratio 1.041 | route_eco (`make final-check`) |
-| Four groups, each 24 to 26% of flops | 24.71 to 25.68% | route_eco (`make final-check`) |
-| Stagger 250 ps within 10% per step | SS 240.8, 258.3, 251.8 ps; FF 255.1, 267.6, 257.1 ps | route_eco (`make clock-checks`) |
-| Skew across the clk registers of the four trees | 27.4 ps at SS, 21.4 ps at FF (limit 45.5) | route_eco (`make clock-checks`) |
-| About 50,000 instances after scan insertion | 50,446 cells in the synthesized netlist; 65,238 after routing, most of the growth hold buffers | signoff_shift_whole, route_eco |
-| Scan shift through every chain on the final netlist | pass, bench `+test=shift` in gate simulation on the final netlist | signoff_func_whole, signoff_shift_whole |
-| Coverage of lines and branches, 90% | pass | signoff_func_whole, signoff_shift_whole |
-| Hand-off views | GDS, LEF, Liberty and SDC per mode and corner, SPEF, netlist, pin order, scan group map; view check passes | route_eco (`make views views-check`) |
+| Signal routing M1 to M7, M8 and M9 power only | met, no router violation, no overflow | signoff_release, route_eco |
+| DRC and LVS | pass (no class beyond a stock block's) | signoff_release |
+| Static IR drop, functional at most 2.4% (3% at 1.25x) | 1.39% VDD, 1.21% VSS at 61.5 mW (estimate: SRAM power from Liberty, at least the specification's) | signoff_release |
+| Static IR drop, shift at most 3% | 0.38% VDD, 0.33% VSS at 22.8 mW (estimate, as above) | signoff_release |
+| Slew, capacitance, fanout, port buffers | pass, 13 of 13 | signoff_release |
+| Port budgets and constraints | pass in both workloads: sdc 22 of 22, constrained 19, exceptions 3, clocks 22 (port registers within 14.2 ps of their mean arrival) | signoff_release |
+| 24 chains within 5% | 584 to 608 flops, ratio 1.041 | signoff_release (`make final-check`) |
+| Four groups, each 24 to 26% of flops | 24.71 to 25.68% | signoff_release (`make final-check`) |
+| Stagger 250 ps within 10% per step | SS 240.8, 258.3, 251.8 ps; FF 255.1, 267.6, 257.1 ps | signoff_release (`make clock-checks`) |
+| Skew across the clk registers of the four trees | 27.4 ps at SS, 21.4 ps at FF (limit 45.5) | signoff_release (`make clock-checks`) |
+| Insertion delay for the chip's trees | clk group means 358.9 to 362.2 ps at SS, 219.6 to 222.2 ps at FF; hclk 223.7 ps at SS, 127.7 ps at FF | route_eco (`make clock-checks`) |
+| About 50,000 instances after scan insertion | 50,446 cells in the synthesized netlist; 65,238 after routing, of which 5,776 hold buffers, 6,171 repair buffers and inverters, 1,863 port buffers and 1,075 clock tree buffers (`runs/final_reports.rst`, Cell growth) | signoff_release, route_eco |
+| Scan shift through every chain on the final netlist | pass, bench `+test=shift` in gate simulation on the final netlist | signoff_release |
+| Coverage of lines and branches, 90% | 99.8% lines, 98.1% branches | signoff_release |
+| No control output unknown after reset (four-state simulation) | pass | signoff_release (`make sim-x`) |
+| Mutants caught by the bench | 30 of 30 in all modules, 18 of 20 in control logic; 96 and 106 equivalent at the ports | mutant_status (`runs/mutant_tests.rst`) |
+| Hand-off views | GDS, LEF, Liberty and SDC per mode and corner, SPEF, netlist, pin order, scan group map; view check passes; text views committed in `views/` and equal to a rebuild (rebuilt 11 of 11) | signoff_release (`make views-check`), model_check_eco |
+| Liberty models time the ports as the netlist does (5 ps or 1%) | **fails**: input setup and hold within 0.01 ps, except `axi_arready` in shift (5.9 ps at FF) and the max-delay-bounded `rst_n`, `hresetn` and `scan_in` in func (up to 299 ps); clock-to-output narrower by up to 33 ps (func) and 68 ps (shift) at SS | model_check_eco (`make model-check`) |
 
 ## Using the repository
 
@@ -67,8 +73,18 @@ It runs the sign-off command on the RTL and testbench (`lock`, `design`,
 `bench`, `coverage`, `mutants`), synthesis, the floorplan and placement with
 their checks, the equivalence of the placed netlist with the RTL, the early
 sign-off on the placed layout, the floorplan and scan check, and the bad-input
-cases of the floorplan, scan, clock and view checks. It takes about 15 minutes
-on four threads.
+cases of the floorplan, scan, clock, view and four-state checks. It takes about
+15 minutes on four threads.
+
+The release run is `make signoff`. From an empty build folder it synthesizes,
+lays out and writes the views, runs the two workloads of the sign-off side by
+side on half the cores each with `--record`, and then the project's own checks.
+It fails if either workload misses SIGNOFF PASS or any own check fails or
+cannot run. On 15 cores it takes about 2.5 hours, most of it the shift-mode
+timing audit. A second pair of whole sign-off runs beside it ran a 47 GB
+machine out of memory, so run one at a time.
+`make signoff SIGNOFF_FLAGS=--release` applies the release bars instead of
+recording.
 
 | Target | What it does |
 |---|---|
@@ -76,12 +92,16 @@ on four threads.
 | `make clock-checks` | clock skew, insertion delay and stagger steps on the routed layout at SS and FF |
 | `make final-check` | floorplan, scan groups and chains on the routed layout, and the scan group map |
 | `make views`, `make views-check` | hand-off views in `build/views` (GDS, LEF, Liberty and SDC per mode and corner, SPEF, netlist, pin order, scan group map) and their check |
-| `make signoff`, `make signoff-shift` | the whole sign-off in both workloads and the checks above, or the shift workload alone |
+| `make model-check`, `make model-check-test` | the Liberty models against the netlist with its SPEF, port by port in each mode at SS and FF, and its bad-model case |
+| `make sim-x`, `make sim-x-test` | four-state simulation in which no control output may be unknown after reset, and its bad-design case |
+| `make views-release` | copies the built text views into `views/`, which the sign-off compares with each build |
+| `make signoff`, `make signoff-shift` | the release run above, or the shift workload alone |
 | `make model` | the Murphi models of fault, replay and invalidation ordering (outside CI) |
 | `make -f tools/sim.mk sim` | the twelve testbench runs |
 
 A stage is rebuilt when the content of its inputs changes, or when `THREADS`
-changes, so keep one thread count for a build. `build/` may be a link to a
+changes, so keep one thread count for a build. The default, 8, is the count of
+the final layout. `build/` may be a link to a
 scratch folder.
 
 Needed tools: the `signoff` command (the project's sign-off), the synthesis,
