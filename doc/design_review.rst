@@ -201,3 +201,57 @@ layout changes, by arithmetic on the plan and the constraints.
      - The statement names the 108 um2 that the floorplan adds with its tap
        cells and scan flops.
      - Floorplan check, utilization (``make floorplan-check``).
+
+Status on the final layout
+--------------------------
+
+Each finding's covering test or check was run on the final RTL and layout
+(runs signoff_release, mutant_status and route_eco). The bench runs are those
+of the sign-off's bench and gate-simulation checks, which passed 17 of 17 and
+24 of 24 in both workloads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Case
+     - Result
+     - Run
+   * - R1, R2, R4, R7, R11, S1, S4
+     - the named bench runs pass on the RTL and on the final netlist
+     - signoff_release
+   * - R1, R6, T1
+     - port budgets and timing in both modes pass (sdc 22 of 22, slack 36 of
+       36)
+     - signoff_release
+   * - R3
+     - ``+test=invalidate`` passes. The pipeline model predates the final
+       slot-reservation and E2 rules and was not run again, so it is open
+       for the RTL as built.
+     - signoff_release
+   * - R5, T2
+     - stagger steps 240.8, 258.3, 251.8 ps at SS and 255.1, 267.6, 257.1 ps
+       at FF, within 225 to 275
+     - signoff_release (``make clock-checks``)
+   * - R6
+     - scan shift through every chain in gate simulation passes
+     - signoff_release
+   * - R8
+     - 24 chains of 584 to 608 flops, groups of 24.71 to 25.68%
+     - signoff_release (``make final-check``)
+   * - R9, T4
+     - 52.25% at the floorplan; the check in CI passes
+     - route_eco (``make floorplan-check``)
+   * - R10, T3
+     - pins on their sides and layers; no overflow and no router violation
+     - signoff_release, route_eco
+   * - R12
+     - SIGNOFF PASS in both workloads
+     - signoff_release
+   * - S2
+     - ``+test=faults`` fills the queue and passes. The message model was
+       not run again on the final RTL.
+     - signoff_release
+   * - S3
+     - ``+test=resets`` and the crossing check pass
+     - signoff_release
