@@ -274,6 +274,10 @@ def write_wrapper(options):
                 errors.append(f'port delay the wrapper cannot carry: {command}')
             else:
                 kept.append(command)
+        elif word == 'set_timing_derate' and not objects:
+            # a global derate is the chip's too: the model's delay arcs are nominal and take it at the
+            # top like any cell's, while its constraint arcs already hold the block's
+            kept.append(command)
         elif word == 'set_timing_derate':
             derates.append(command.replace('set_timing_derate ', '').replace('[get_lib_cells ', '['))
         elif word in EXCEPTIONS or word in CONTEXT_COMMANDS:
@@ -298,7 +302,8 @@ def write_wrapper(options):
             errors.append(f'constraint not understood: {command}')
     (out / 'wrapper.sdc').write_text('\n'.join(kept) + '\n')
     if derates:
-        drop('derate', f'set_timing_derate {"; ".join(derates)}: the model\'s tables hold these already')
+        drop('derate', f'set_timing_derate {"; ".join(derates)}: on cells inside the block, which the model\'s '
+             'constraint arcs hold; the delay arcs are compared')
 
     # generated clocks on pins inside the block, with their settings beside those of their port clock
     for name, (source, master, plain, port_clock, targets) in genclocks.items():
@@ -430,6 +435,19 @@ def compare_pair(report, mode, corner, netlist_dir, model_dir, lib, top):
         return sorted({(port_clock(clock) if mapped else clock, edge) for clock, edge, figures in edges
                        if any(value is not None for value in figures)})
 
+    # inputs bounded by a maximum delay that ignores clock latency: a setup arc cannot hold that bound,
+    # since the capture register's insertion delay is inside the arc, so their setup is not compared
+    bounded = set()
+    for command in sdc_commands(model_dir / 'wrapper.sdc'):
+        if command.startswith('set_max_delay') and '-ignore_clock_latency' in command:
+            for option, text in sdc_options(command).items():
+                if option == '-from':
+                    bounded.update(name for kind, names in SDC_OBJECT.findall(text) if kind == 'get_ports'
+                                   for name in sdc_names(names))
+    if bounded:
+        report.line(f'NOTE {label} input-setup not compared at {len(bounded)} ports bounded by set_max_delay '
+                    f'-ignore_clock_latency, which no Liberty arc holds: {" ".join(sorted(bounded))}')
+
     # figures, port by port; a figure timed on one side only is a failure, and so are launch or
     # capture clocks that differ
     worst = {klass: None for klass in CLASS_ORDER[1:]}
@@ -453,6 +471,8 @@ def compare_pair(report, mode, corner, netlist_dir, model_dir, lib, top):
                                   + (' '.join(''.join(pair) for pair in netlist_clocks) or 'none') + ', model '
                                   + (' '.join(''.join(pair) for pair in model_clocks) or 'none')))
         for klass, edge, index in CLASSES[side]:
+            if klass == 'input-setup' and name in bounded:
+                continue
             a, b = netlist_figures[index], model_figures[index]
             if a is None and b is None:
                 continue
