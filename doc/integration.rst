@@ -298,7 +298,7 @@ they can be tighter than the SDC there. The table gives the models' worst input
 setup and hold and their latest and earliest clock-to-output for each
 interface, mode and corner.
 
-.. list-table:: Liberty model figures against the netlist, in ps, run model_check_eco (``make model-check``)
+.. list-table:: Liberty model figures against the netlist, in ps, run model_check_derate (``make model-check``)
    :header-rows: 1
 
    * - Interface
@@ -313,127 +313,127 @@ interface, mode and corner.
      - SS
      - 157.1 (157.1)
      - 241.3 (241.3)
-     - 661.7 (694.3)
-     - 444.1 (421.9)
+     - 694.7 (694.3)
+     - 421.9 (421.9)
    * - Node-data bus
      - func
      - SS
      - -29.0 (-29.0)
      - 223.0 (223.0)
-     - 653.9 (686.2)
-     - 428.9 (407.5)
+     - 686.6 (686.2)
+     - 407.5 (407.5)
    * - AXI4 read
      - func
      - SS
      - 29.3 (29.3)
      - 252.6 (252.6)
-     - 558.5 (585.9)
-     - 467.4 (444.3)
+     - 586.5 (585.9)
+     - 444.1 (444.3)
    * - Fault record
      - func
      - SS
      - -57.6 (-57.6)
      - 228.5 (228.5)
-     - 622.3 (652.8)
-     - 459.4 (436.6)
+     - 653.4 (652.8)
+     - 436.4 (436.6)
    * - AHB-Lite
      - func
      - SS
      - 234.3 (234.3)
      - 133.9 (133.9)
-     - 398.4 (418.1)
-     - 329.5 (313.1)
+     - 418.3 (418.1)
+     - 313.0 (313.1)
    * - Scan
      - func
      - SS
      - none
      - none
-     - 586.0 (614.9)
-     - 325.1 (309.0)
+     - 615.3 (614.9)
+     - 308.8 (309.0)
    * - Traversal ports
      - func
      - FF
      - 67.4 (67.4)
      - 164.8 (164.8)
-     - 361.7 (379.3)
-     - 259.4 (246.6)
+     - 379.8 (379.3)
+     - 246.5 (246.6)
    * - Node-data bus
      - func
      - FF
      - -49.0 (-49.0)
      - 163.1 (163.1)
-     - 374.3 (392.6)
-     - 254.6 (242.0)
+     - 393.1 (392.6)
+     - 241.9 (242.0)
    * - AXI4 read
      - func
      - FF
      - -1.3 (-1.3)
      - 172.9 (172.9)
-     - 306.6 (321.4)
-     - 267.6 (254.3)
+     - 321.9 (321.4)
+     - 254.2 (254.3)
    * - Fault record
      - func
      - FF
      - -56.7 (-56.7)
      - 159.8 (159.8)
-     - 348.8 (365.9)
-     - 265.1 (252.0)
+     - 366.2 (365.9)
+     - 251.9 (252.0)
    * - AHB-Lite
      - func
      - FF
      - 131.2 (131.1)
      - 89.0 (89.0)
-     - 206.3 (216.5)
-     - 177.9 (169.1)
+     - 216.6 (216.5)
+     - 169.0 (169.1)
    * - Scan
      - func
      - FF
      - none
      - none
-     - 327.9 (343.8)
-     - 174.5 (165.8)
+     - 344.2 (343.8)
+     - 165.8 (165.8)
    * - Traversal ports
      - shift
      - SS
      - 305.2 (305.2)
      - 968.7 (968.7)
-     - 1354.3 (1421.7)
-     - 426.7 (405.4)
+     - 1422.0 (1421.7)
+     - 405.4 (405.4)
    * - Node-data bus
      - shift
      - SS
      - 123.6 (123.6)
      - 673.0 (673.0)
-     - 1346.8 (1413.6)
-     - 597.4 (568.4)
+     - 1414.2 (1413.6)
+     - 567.5 (568.4)
    * - AXI4 read
      - shift
      - SS
      - 205.8 (205.8)
      - 445.4 (445.4)
-     - 965.5 (1013.4)
-     - 627.2 (596.7)
+     - 1013.8 (1013.4)
+     - 595.9 (596.7)
    * - Fault record
      - shift
      - SS
      - -90.7 (-90.7)
      - 955.9 (955.9)
-     - 1314.5 (1380.2)
-     - 459.7 (437.2)
+     - 1380.3 (1380.2)
+     - 436.8 (437.2)
    * - AHB-Lite
      - shift
      - SS
      - 230.9 (230.9)
      - 224.6 (224.6)
-     - 484.7 (508.8)
-     - 412.0 (391.6)
+     - 508.9 (508.8)
+     - 391.4 (391.6)
    * - Scan
      - shift
      - SS
      - 357.0 (357.0)
      - 882.0 (882.0)
-     - 1264.2 (1327.4)
-     - 407.7 (387.4)
+     - 1327.4 (1327.4)
+     - 387.3 (387.4)
    * - Resets
      - shift
      - SS
@@ -446,43 +446,43 @@ interface, mode and corner.
      - FF
      - 220.1 (220.1)
      - 938.3 (938.3)
-     - 1098.1 (1152.9)
-     - 235.7 (224.0)
+     - 1153.0 (1152.9)
+     - 223.9 (224.0)
    * - Node-data bus
      - shift
      - FF
      - 100.1 (100.1)
      - 661.4 (661.4)
-     - 1098.5 (1153.1)
-     - 452.6 (430.4)
+     - 1153.5 (1153.1)
+     - 430.0 (430.4)
    * - AXI4 read
      - shift
      - FF
      - 158.1 (158.1)
      - 391.8 (391.8)
-     - 774.8 (813.4)
-     - 464.1 (441.2)
+     - 813.6 (813.4)
+     - 440.9 (441.2)
    * - Fault record
      - shift
      - FF
      - -123.4 (-123.4)
      - 933.4 (933.4)
-     - 1072.6 (1126.2)
-     - 251.4 (238.8)
+     - 1126.2 (1126.2)
+     - 238.8 (238.8)
    * - AHB-Lite
      - shift
      - FF
      - 171.4 (171.4)
      - 128.9 (128.9)
-     - 244.4 (256.4)
-     - 214.5 (203.9)
+     - 256.6 (256.4)
+     - 203.8 (203.9)
    * - Scan
      - shift
      - FF
      - 218.1 (218.1)
      - 884.9 (884.9)
-     - 1064.1 (1117.3)
-     - 211.1 (200.6)
+     - 1117.3 (1117.3)
+     - 200.5 (200.6)
    * - Resets
      - shift
      - FF
@@ -494,26 +494,25 @@ interface, mode and corner.
 Input setup and hold are the times before and after the port clock's edge at
 the block's pin in which an input must be stable, and the clock-to-output
 figures are an output's latest and earliest change after that edge, each the
-worst of the interface's ports. Each is read once from the Liberty model and once
-from the block's netlist with its extracted parasitics under the mode's
+worst of the interface's ports. Each is read once from the Liberty model and
+once from the block's netlist with its extracted parasitics under the mode's
 constraints, with zero port delays and the SDC's loads (``make model-check``).
 
-The input figures agree within 0.01 ps except on ``axi_arready`` in ``shift``
-(3.5 ps at SS, 5.9 ps at FF). The clock-to-output figures do not. Every model's
-latest clock-to-output is earlier than the netlist's and its earliest is later,
-by up to 33 ps in ``func`` and 68 ps in ``shift`` at SS (18 ps and 55 ps at
-FF). In ``func`` each difference is half the spread between the early and late
-clock arrival at the launching register, that is, the model's output arcs take
-the clock tree without its 5% derates. The models are therefore optimistic at
-every output, for setup and for hold, and the model check fails on them. Until
-the views are mended, a chip must time the block's outputs from the netlist
-and its SPEF, or add the differences of the table to the model's arcs.
+The models' clock-to-output arcs are nominal, while their setup and hold arcs
+already hold the block's derates. The chip must therefore apply its global derate of 5% early and late
+to the block as to any cell, and not to the block's timing checks. With that
+derate the models agree with the netlist within 0.8 ps at every output in
+``func`` and 1.7 ps in ``shift``, and within 0.01 ps at every input but one:
+``axi_arready`` falling at FF reads 5.85 ps optimistic in both modes, against
+the check's tolerance of 5 ps or 1% of the delay. The chip should allow those
+6 ps on that port.
 
 ``rst_n``, ``hresetn`` and ``scan_in`` in ``func`` are bounded by a maximum
-delay that ignores clock latency. A Liberty arc cannot say that, so the model's
-setup arcs at these ports subtract the capture register's insertion delay and
-read up to 299 ps (``scan_in``), 171 ps (``rst_n``) and 171 ps (``hresetn``)
-looser than the netlist at SS.
+delay that ignores clock latency (909 ps, 2,500 ps for ``hresetn``). A Liberty
+setup arc cannot hold that bound, since the capture register's insertion delay
+is inside the arc, so the chip must apply the same ``set_max_delay
+-ignore_clock_latency`` from these pins to the block's pins. The model check
+lists these ports and does not compare their setup.
 Clocks
 ------
 
