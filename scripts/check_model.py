@@ -1,22 +1,5 @@
 #!/usr/bin/env python3
-"""Check that the block's Liberty model times its ports as its netlist with parasitics does.
-
-scripts/check_model.tcl times each mode and corner twice with the same boundary: once the netlist with
-its SPEF under constraints/MODE.sdc, once a wrapper around the Liberty cell. Both give every input and
-output a zero delay against the clock at its port. What is compared, port by port:
-  input-setup, input-hold  the worst setup and hold slack of the paths that start at an input, for a
-                           rising and a falling input; equal slacks under equal clocks, uncertainty and
-                           exceptions mean equal setup and hold constraints of the model's arcs
-  output-late, output-early  the late and early arrival at an output after its clock's edge, rising
-                           and falling: the clock-to-output delays, max and min, at the SDC's load
-Subcommands:
-  wrapper  writes the wrapper netlist and its constraints from the netlist session's, and notes what
-           the model side cannot carry (constraints on pins inside the block)
-  compare  prints one line per mode, corner and port class, a FAIL line per port beyond tolerance, and
-           exits non-zero on any miss or on anything that could not run
-  expect   for the test on a bad model: every expected port fails, and its figure moved from that of
-           the built model by more than the tolerance, so the failure is the bad model's own
-"""
+"""The block's Liberty models against its netlist with parasitics, port by port."""
 import argparse
 import math
 import re
