@@ -37,3 +37,4 @@ mutant_status,2026-12-25,49cbf62-dirty,signoff,,,,,,,,sign-off --only mutants (2
 signoff_release,2026-12-25,b6b8403,signoff,27.1,,8.2,0,0,26708,,make signoff from a clean checkout with an empty build folder (153 min on 15 cores): layout identical to route_eco; func and shift SIGNOFF PASS side by side (28 passed each; sdc 22 constrained 19 exceptions 3 clocks 22 slack 36 electrical 13 DRC LVS IR 1.39%/1.21% func 0.38%/0.33% shift; audit about 125 min per workload); own checks passed (four-state, clocks, final-check, views-check)
 signoff_release_oom,2026-12-25,49cbf62,signoff,,,,,,,,make signoff --release started beside signoff_release's audits: both workloads killed by the kernel's out-of-memory killer after 414 s (python sign-off processes of 7 and 9 GB); own checks ran: model check failed as in model_check_eco
 model_check_derate,2026-12-25,d1806c1,views,,,,,,,,model check with the SDC's global 5% derate carried to the model side (the models' clock-to-output arcs are nominal and their constraint arcs derated): outputs within 0.77 ps func and 1.65 ps shift; inputs within 0.01 ps except axi_arready fall at FF 5.85 ps (tolerance 5.00) in both modes; 26 max-delay-bounded inputs listed and their setup not compared; 2 items failed
+signoff_release_bars,2026-12-26,d1806c1,signoff,27.1,,8.2,0,0,26708,,make signoff SIGNOFF_FLAGS=--release from a clean checkout (145 min on 15 cores): func and shift SIGNOFF PASS under the release bars (30 passed each; rebuilt 11/11; record 24/24); own checks failed only on the model check (axi_arready fall at FF 5.85 ps against 5.00 in both modes)

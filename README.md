@@ -20,14 +20,18 @@ cores) rebuilt the layout of run route_eco byte for byte, gave SIGNOFF PASS in
 both workloads, and passed the project's own checks (four-state reset, clocks,
 floorplan and scan, views). `signoff/pending` is empty.**
 
-Open: the hand-off Liberty models pass the project's model check (run
-model_check_derate) at every port but one. With the chip's 5% derate applied to
-the block, as to any cell, they time every output within 1.7 ps of the netlist
-with its SPEF and every input within 0.01 ps, except `axi_arready` falling at
-FF, which reads 5.85 ps optimistic against a tolerance of 5 ps. `make signoff`
-at later commits runs that check and so fails on this port. The release bars
-(`make signoff SIGNOFF_FLAGS=--release`) have not yet been applied in a whole
-run.
+The release bars were applied in a second clean run at commit d1806c1 (run
+signoff_release_bars, `make signoff SIGNOFF_FLAGS=--release`, 145 minutes):
+SIGNOFF PASS in both workloads, with the committed views equal to the rebuilt
+ones and every figure within 2% of `runs/signoff.csv`.
+
+Open: that run's target failed on one own check. The Liberty model check
+passes 18 of its 20 class lines: with the chip's 5% derate applied to the
+block, as to any cell, the models time every output within 1.7 ps of the
+netlist with its SPEF and every input within 0.01 ps, except `axi_arready`
+falling at FF, which reads 5.85 ps optimistic against a tolerance of 5 ps in
+both modes. So `make signoff` at the head fails on this port, and no release is
+tagged.
 
 The figures below come from run signoff_release unless the table names another
 run. Records are in `runs/` (`runs/signoff_release.rst`, and
@@ -60,8 +64,8 @@ every run with its commit.
 | Coverage of lines and branches, 90% | 99.8% lines, 98.1% branches | signoff_release |
 | No control output unknown after reset (four-state simulation) | pass | signoff_release (`make sim-x`) |
 | Mutants caught by the bench | 30 of 30 in all modules, 18 of 20 in control logic; 96 and 106 equivalent at the ports | mutant_status (`runs/mutant_tests.rst`) |
-| Hand-off views | GDS, LEF, Liberty and SDC per mode and corner, SPEF, netlist, pin order, scan group map; view check passes; text views committed in `views/` and equal to a rebuild (rebuilt 11 of 11) | signoff_release (`make views-check`), model_check_eco |
-| Liberty models time the ports as the netlist does (5 ps or 1%) | **fails at one port**: with the chip's 5% derate, outputs within 1.7 ps and inputs within 0.01 ps, except `axi_arready` falling at FF (5.85 ps); setup of the max-delay-bounded `rst_n`, `hresetn` and `scan_in` in func listed, not compared | model_check_derate (`make model-check`) |
+| Hand-off views | GDS, LEF, Liberty and SDC per mode and corner, SPEF, netlist, pin order, scan group map; view check passes; text views committed in `views/` and equal to a rebuild (rebuilt 11 of 11); sizes and SHA-256 of the GDS, SPEF and netlist in `runs/signoff_release_bars.rst` | signoff_release, signoff_release_bars |
+| Liberty models time the ports as the netlist does (5 ps or 1%) | **fails at one port**: with the chip's 5% derate, outputs within 1.7 ps and inputs within 0.01 ps, except `axi_arready` falling at FF (5.85 ps); setup of the max-delay-bounded `rst_n`, `hresetn` and `scan_in` in func listed, not compared | signoff_release_bars (`make model-check`) |
 
 ## Using the repository
 
