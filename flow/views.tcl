@@ -5,16 +5,9 @@ set_thread_count $::env(FLOW_THREADS)
 # With a second corner loaded, the fast model would take the slow corner's clock arrivals.
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
-set tag [dict get $corner_tags $corner]
 define_corners $corner
-foreach vt $vt_flavours {
-    dict for {group date} $library_dates {
-        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib*] 0]
-    }
-}
-foreach macro $macro_cells {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
+source scripts/corner_libraries.tcl
+read_corner_libraries $corner
 
 read_db $::env(FLOW_IN)
 

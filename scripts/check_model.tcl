@@ -114,15 +114,8 @@ proc clock_edges {command pin} {
 
 if {$side eq "netlist"} {
     # the corner's libraries, the netlist and its parasitics, as flow/views.tcl has them
-    set tag [dict get $corner_tags $corner]
-    foreach vt $vt_flavours {
-        dict for {group date} $library_dates {
-            read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib*] 0]
-        }
-    }
-    foreach macro $macro_cells {
-        read_liberty $platform/lib/NLDM/$macro.lib
-    }
+    source scripts/corner_libraries.tcl
+    read_corner_libraries $corner
     read_verilog $::env(MODEL_CHECK_NETLIST)
     link_design $design_top
     read_spef $::env(MODEL_CHECK_SPEF)

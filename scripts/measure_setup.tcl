@@ -7,14 +7,8 @@ if {![dict exists $corner_tags $corner]} {
 }
 set ::env(SIGNOFF_ROLE) [dict get {ss slow ff fast} $corner]
 define_corners $corner
-foreach vt $vt_flavours {
-    dict for {library date} $library_dates {
-        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${library}_${vt}_[dict get $corner_tags $corner]_nldm_${date}.lib*] 0]
-    }
-}
-foreach macro $macro_cells {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
+source scripts/corner_libraries.tcl
+read_corner_libraries $corner
 
 # layout
 source scripts/read_layout.tcl

@@ -45,34 +45,20 @@ def edit_pin(text, name, edit):
     return text[:start] + edited + text[end:]
 
 
-def setup_earlier(body):
-    for group in reversed(timing_groups(body)):
-        if 'timing_type : setup_rising;' in group.group(0):
-            body = body[:group.start()] + shifted(group.group(0), ['rise_constraint', 'fall_constraint'], -SHIFT_PS) \
-                + body[group.end():]
-    return body
+def edit_groups(timing_type, replace):
+    """An edit of every timing group of one type on a pin, with replace giving its new text."""
+    def edit(body):
+        for group in reversed(timing_groups(body)):
+            if f'timing_type : {timing_type};' in group.group(0):
+                body = body[:group.start()] + replace(group.group(0)) + body[group.end():]
+        return body
+    return edit
 
 
-def no_hold(body):
-    for group in reversed(timing_groups(body)):
-        if 'timing_type : hold_rising;' in group.group(0):
-            body = body[:group.start()] + body[group.end():]
-    return body
-
-
-def output_earlier(body):
-    for group in reversed(timing_groups(body)):
-        if 'timing_type : rising_edge;' in group.group(0):
-            body = body[:group.start()] + shifted(group.group(0), ['cell_rise', 'cell_fall'], -SHIFT_PS) \
-                + body[group.end():]
-    return body
-
-
-def no_output_arcs(body):
-    for group in reversed(timing_groups(body)):
-        if 'timing_type : rising_edge;' in group.group(0):
-            body = body[:group.start()] + body[group.end():]
-    return body
+setup_earlier = edit_groups('setup_rising', lambda group: shifted(group, ['rise_constraint', 'fall_constraint'], -SHIFT_PS))
+no_hold = edit_groups('hold_rising', lambda group: '')
+output_earlier = edit_groups('rising_edge', lambda group: shifted(group, ['cell_rise', 'cell_fall'], -SHIFT_PS))
+no_output_arcs = edit_groups('rising_edge', lambda group: '')
 
 
 def main():
