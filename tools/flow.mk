@@ -174,7 +174,7 @@ clock-checks: $(CLOCK_CHECK_LOGS)
 
 CHECK_SHARED := scripts/read_layout.tcl scripts/clock_trace.tcl
 
-$(FLOW_DIR)/6_final.%.log: $(FINAL_DEF) scripts/measure_setup.tcl $(CHECK_SHARED) $(wildcard scripts/clock_skew.tcl scripts/stagger.tcl) constraints/func.sdc constraints/shift.sdc
+$(FLOW_DIR)/6_final.%.log: $(FINAL_DEF) scripts/measure_setup.tcl scripts/corner_libraries.tcl $(CHECK_SHARED) $(wildcard scripts/clock_skew.tcl scripts/stagger.tcl) constraints/func.sdc constraints/shift.sdc
 	@rm -f $@
 	@check=$(basename $*); corner=$(subst .,,$(suffix $*)); \
 	mode=$$(echo '$(CLOCK_CHECKS)' | tr ' ' '\n' | grep "^$$check:" | cut -d: -f2); \

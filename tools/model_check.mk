@@ -5,14 +5,13 @@
 # check_model.py compares the two port by port. The views are read as they were built: they are named
 # by absolute path, for which views.mk has no rule, so a missing view stops the check instead of
 # rebuilding the layout.
-LAYPNR ?= laypnr
 MODEL_CHECK_DIR := $(BUILD)/model_check
 MODEL_CHECK_VIEWS := $(abspath $(BUILD)/views)
 MODEL_CHECK_MODES := func shift
 MODEL_CHECK_CORNERS := ss ff
 MODEL_CHECK_THREADS := 2
 MODEL_CHECK_TOP := $(TOP)_model_top
-MODEL_CHECK_SCRIPTS := scripts/check_model.tcl scripts/check_model.py scripts/check_views.py flow/settings.tcl \
+MODEL_CHECK_SCRIPTS := scripts/check_model.tcl scripts/check_model.py scripts/check_views.py scripts/corner_libraries.tcl flow/settings.tcl \
 	/opt/signoff/sdc.tcl
 # $(call model_check_libs,CORNER): the libraries that the netlist session reads, as flow/views.tcl does
 model_check_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard \

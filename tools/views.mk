@@ -4,7 +4,8 @@
 # and the netlist.
 VIEWS_DIR := $(BUILD)/views
 VIEW_LAYOUT := $(FLOW_DIR)/6_final
-VIEW_INPUTS := $(VIEW_LAYOUT).odb $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/settings.tcl /opt/signoff/sdc.tcl
+VIEW_INPUTS := $(VIEW_LAYOUT).odb $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/settings.tcl scripts/corner_libraries.tcl \
+	/opt/signoff/sdc.tcl
 VIEW_MODES := func shift
 VIEW_CORNERS := ss ff
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
