@@ -21,14 +21,14 @@ INTERFACES = [
 def read_side(path, periods):
     figures = {}
     clocks = {}
-    for line in open(path):
-        if line.startswith("edge "):
-            name = re.match(r"edge \{?([^ }]+)\}? (\S+)", line).groups()
-            clocks[name[0]] = name[1]
+    rows = []
     for line in open(path):
         fields = line.split()
-        if not fields or fields[0] not in ("in", "out"):
-            continue
+        if fields and fields[0] == "edge":
+            clocks[fields[1].strip("{}")] = fields[2]
+        elif fields and fields[0] in ("in", "out"):
+            rows.append(fields)
+    for fields in rows:
         name = fields[1].strip("{}")
         values = [float(value) for value in fields[2:6]]
         if any(math.isinf(value) for value in values):
