@@ -18,7 +18,8 @@ with full scan in 24 chains and four staggered shift-clock groups.
 b6b8403 with an empty build folder (run signoff_release, 153 minutes on 15
 cores) rebuilt the layout of run route_eco byte for byte, gave SIGNOFF PASS in
 both workloads, and passed the project's own checks (four-state reset, clocks,
-floorplan and scan, views). `signoff/pending` is empty.**
+floorplan and scan, views). `signoff/pending` held no row; it now holds
+only the project's own row for the model check's miss below.**
 
 The release bars were applied in a second clean run at commit d1806c1 (run
 signoff_release_bars, `make signoff SIGNOFF_FLAGS=--release`, 145 minutes):
