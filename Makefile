@@ -74,10 +74,30 @@ signoff-shift: final
 power-config: $(FLOORPLAN_DB)
 	tclsh scripts/power_config.tcl $(FLOW_DIR)/1_floorplan.sources.toml signoff $(PLATFORM_DIR)
 
+# the model correction of the views (scripts/model_o2o.py) raises the listed inputs' tables as expected,
+# and refuses each list that it cannot place, leaving the model as it was
+MODEL_O2O_CASE := tests/cases/model_o2o
+.PHONY: model-o2o-test
+model-o2o-test: scripts/model_o2o.py
+	@mkdir -p $(BUILD)/model_o2o
+	@cp $(MODEL_O2O_CASE)/model.lib $(BUILD)/model_o2o/good.lib
+	@python3 scripts/model_o2o.py --lib $(BUILD)/model_o2o/good.lib --o2o $(MODEL_O2O_CASE)/good.o2o.txt
+	@diff $(MODEL_O2O_CASE)/model.lib $(BUILD)/model_o2o/good.lib > $(BUILD)/model_o2o/good.diff; \
+		grep -v '^#' $(MODEL_O2O_CASE)/expected.diff | diff - $(BUILD)/model_o2o/good.diff \
+		|| { echo "model correction: the raised tables differ from the expected ones"; exit 1; }
+	@for case in $(MODEL_O2O_CASE)/bad_*.o2o.txt; do \
+		cp $(MODEL_O2O_CASE)/model.lib $(BUILD)/model_o2o/bad.lib; \
+		if python3 scripts/model_o2o.py --lib $(BUILD)/model_o2o/bad.lib --o2o $$case; then \
+			echo "model correction accepted $$case"; exit 1; fi; \
+		cmp -s $(MODEL_O2O_CASE)/model.lib $(BUILD)/model_o2o/bad.lib \
+			|| { echo "model correction changed the model on $$case"; exit 1; }; \
+	done
+	@echo "model correction raises the listed tables and refuses each bad list"
+
 # continuous integration
 .PHONY: ci
 ci: signoff-bench placed-checks equivalence signoff-early floorplan-check floorplan-check-test \
-	scan-check-test clock-checks-test views-check-test sim-x-test
+	scan-check-test clock-checks-test views-check-test sim-x-test model-o2o-test
 
 .PHONY: clean
 clean:

@@ -80,3 +80,52 @@ if {"pins" in $extras} {
     }
     close $stream
 }
+
+# paths through arcs between two outputs of a cell
+# The model writer leaves out each path that passes an arc from one output of a cell to another (the
+# full adder's CON to SN), so an input whose worst path passes one is timed too optimistically. Each
+# input's worst setup and hold slack is taken with those arcs and again with them disabled, after the
+# views above are written; scripts/model_o2o.py adds the difference to that input's constraint tables.
+set masters {}
+foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    if {![dict exists $masters $master]} {
+        dict set masters $master $inst
+    }
+}
+set o2o_arcs {}
+dict for {master inst} $masters {
+    foreach edge [get_timing_edges -of_objects $inst] {
+        set from [get_property $edge from_pin]
+        if {[get_property $from direction] eq "output"} {
+            lappend o2o_arcs [list $master [get_property [get_property $from liberty_port] name] \
+                [get_property [get_property [get_property $edge to_pin] liberty_port] name]]
+        }
+    }
+}
+set o2o_arcs [lsort -unique $o2o_arcs]
+set slacks {slack_max_rise slack_max_fall slack_min_rise slack_min_fall}
+set inputs [lmap port [all_inputs] {get_full_name $port}]
+set with {}
+foreach port $inputs {
+    dict set with $port [lmap slack $slacks {get_property [get_ports $port] $slack}]
+}
+foreach arc $o2o_arcs {
+    lassign $arc master from to
+    set_disable_timing -from $from -to $to [get_cells -filter "ref_name == $master" *]
+}
+set stream [open $views/${design_top}_${mode}_${corner}.o2o.txt w]
+puts $stream "# inputs whose worst setup or hold slack changes without the arcs between two outputs of a cell"
+puts $stream "# arc MASTER FROM TO"
+puts $stream "# input PORT (SETUP_RISE SETUP_FALL HOLD_RISE HOLD_FALL with the arcs) (the same without them)"
+foreach arc $o2o_arcs {
+    puts $stream [list arc {*}$arc]
+}
+foreach port $inputs {
+    set without [lmap slack $slacks {get_property [get_ports $port] $slack}]
+    if {$without ne [dict get $with $port]} {
+        puts $stream [list input $port [dict get $with $port] $without]
+    }
+}
+puts $stream [list inputs [llength $inputs]]
+close $stream
