@@ -5,7 +5,7 @@
 VIEWS_DIR := $(BUILD)/views
 VIEW_LAYOUT := $(FLOW_DIR)/6_final
 VIEW_INPUTS := $(VIEW_LAYOUT).odb $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/settings.tcl scripts/corner_libraries.tcl \
-	/opt/signoff/sdc.tcl
+	scripts/model_o2o.py /opt/signoff/sdc.tcl
 VIEW_MODES := func shift
 VIEW_CORNERS := ss ff
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
@@ -17,7 +17,7 @@ VIEW_FILES := $(VIEW_LIBS) $(VIEW_LIBS:.lib=.sdc) $(foreach corner,$(VIEW_CORNER
 define view_session
 @echo "views: $(1) at $(2)"
 @mkdir -p $(VIEWS_DIR)/log
-@rm -f $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib
+@rm -f $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib $(VIEWS_DIR)/$(TOP)_$(1)_$(2).o2o.txt
 @start=$$(date +%s); \
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_IN=$(VIEW_LAYOUT).odb FLOW_SDC=constraints/$(1).sdc FLOW_OUT=$(VIEWS_DIR) \
 	FLOW_THREADS=$(THREADS) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_EXTRAS='$(3)' \
@@ -25,6 +25,8 @@ define view_session
 	|| { grep -E 'ERROR|Error' $(VIEWS_DIR)/log/$(1)_$(2).log | tail -20; exit 1; }; \
 	echo "views: $(1) at $(2) took $$(( $$(date +%s) - start )) s"
 @test -s $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib
+@python3 scripts/model_o2o.py --lib $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib --o2o $(VIEWS_DIR)/$(TOP)_$(1)_$(2).o2o.txt \
+	|| { rm -f $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib; exit 1; }
 @$(VIEW_STAMP) $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib $(VIEWS_DIR)/$(TOP)_$(1)_$(2).sdc $(if $(findstring lef,$(3)),$(VIEWS_DIR)/$(TOP).lef)
 endef
 
