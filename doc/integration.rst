@@ -298,7 +298,7 @@ they can be tighter than the SDC there. The table gives the models' worst input
 setup and hold and their latest and earliest clock-to-output for each
 interface, mode and corner.
 
-.. list-table:: Liberty model figures against the netlist, in ps, run model_check_derate (``make model-check``)
+.. list-table:: Liberty model figures against the netlist, in ps, run model_check_o2o (``make model-check``)
    :header-rows: 1
 
    * - Interface
@@ -502,10 +502,40 @@ The models' clock-to-output arcs are nominal, while their setup and hold arcs
 already hold the block's derates. The chip must therefore apply its global derate of 5% early and late
 to the block as to any cell, and not to the block's timing checks. With that
 derate the models agree with the netlist within 0.8 ps at every output in
-``func`` and 1.7 ps in ``shift``, and within 0.01 ps at every input but one:
-``axi_arready`` falling at FF reads 5.85 ps optimistic in both modes, against
-the check's tolerance of 5 ps or 1% of the delay. The chip should allow those
-6 ps on that port.
+``func`` and 1.7 ps in ``shift``, within 0.12 ps at every input's setup and
+0.01 ps at every input's hold (run model_check_o2o), against the check's
+tolerance of 5 ps or 1% of the delay.
+
+The router's model writer leaves out each path that passes an arc from one
+output of a cell to another: the full adder's arc from ``CON`` to ``SN``. With
+those arcs disabled, the netlist gives the writer's figures exactly. ``make
+views`` therefore times every input with those arcs and again without them,
+and where an input's worst setup or hold slack changes, it raises that input's
+constraint tables by the change (``scripts/model_o2o.py``; the model carries a
+comment at the pin). In this layout one input changes, in both modes:
+
+.. list-table:: Model constraints raised for paths through output-to-output arcs, run model_check_o2o
+   :header-rows: 1
+
+   * - Pin
+     - Corner
+     - Setup, rising input
+     - Setup, falling input
+     - Hold
+   * - ``axi_arready``
+     - SS
+     - none
+     - +3.52 ps
+     - none
+   * - ``axi_arready``
+     - FF
+     - +3.36 ps
+     - +5.85 ps
+     - none
+
+The whole table of the pin is raised by the change found at zero input and
+clock slew, the point that the model check compares. At other slews the change
+through the full adder can differ, and no check compares it there.
 
 ``rst_n``, ``hresetn`` and ``scan_in`` in ``func`` are bounded by a maximum
 delay that ignores clock latency (909 ps, 2,500 ps for ``hresetn``). A Liberty
