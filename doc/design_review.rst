@@ -206,7 +206,7 @@ Status on the final layout
 --------------------------
 
 Each finding's covering test or check was run on the final RTL and layout
-(runs signoff_release, mutant_status and route_eco). The bench runs are those
+(runs signoff_release, mutant_status, model_r3 and route_eco). The bench runs are those
 of the sign-off's bench and gate-simulation checks, which passed 17 of 17 and
 24 of 24 in both workloads.
 
@@ -225,10 +225,10 @@ of the sign-off's bench and gate-simulation checks, which passed 17 of 17 and
        36)
      - signoff_release
    * - R3
-     - ``+test=invalidate`` passes. The pipeline model predates the final
-       slot-reservation and E2 rules and was not run again, so it is open
-       for the RTL as built.
-     - signoff_release
+     - ``+test=invalidate`` passes. The pipeline model follows the RTL as built
+       (the drain rule at E2 and E3, the slot reservation, the late micro-TLB
+       fill and clear) and finds no error with one slot and with two.
+     - signoff_release, model_r3 (``make model``)
    * - R5, T2
      - stagger steps 240.8, 258.3, 251.8 ps at SS and 255.1, 267.6, 257.1 ps
        at FF, within 225 to 275
@@ -249,9 +249,10 @@ of the sign-off's bench and gate-simulation checks, which passed 17 of 17 and
      - SIGNOFF PASS in both workloads
      - signoff_release
    * - S2
-     - ``+test=faults`` fills the queue and passes. The message model was
-       not run again on the final RTL.
-     - signoff_release
+     - ``+test=faults`` fills the queue and passes. The message model with the
+       slot reservation finds no error with one slot and with two, and the
+       earlier drain rule still deadlocks once the reservation is off.
+     - signoff_release, model_r3 (``make model``)
    * - S3
      - ``+test=resets`` and the crossing check pass
      - signoff_release

@@ -32,7 +32,7 @@ the run with an error.
    * - Walkers
      - 2 (1 in the runs with resets)
    * - Replay slots
-     - 1
+     - 1 (2 in the run with one walker and two slots)
    * - Page table changes
      - each page can be made resident once and remapped once in all
    * - Commands
@@ -53,7 +53,11 @@ The model checks these properties:
   walk result, park and scan finds its request where it expects it.
 * Data. After the acknowledge of an invalidation that follows a remap, no
   micro-TLB entry, bank entry, walk result or return that may still fill holds
-  the old version, and every hit checks the version it returns.
+  the old version, and every hit checks the version it returns. The micro-TLB
+  never holds two translations of one page.
+* Reservation. The requests that hold a replay slot or may still need one
+  (in a walk, parked, or resumed and waiting for a walker) never outnumber the
+  slots.
 * Commands. A new command is never written while the core still has the old one
   (sampled request, active or acknowledge). Every command written is either
   executed once or reported by CMD_LOST.
@@ -73,19 +77,26 @@ from L2 and ``flt_ready``). Requests offered by the traversal unit, page-table
 changes and command writes happen between edges. The model holds one port (the
 registered ``req_ready``, the two-entry buffer, the micro-TLB lookup at E1, the
 miss queue, the return register at E5 and the output register at E6), one bank
-(E2 input register, SRAM read at E3, result at E4), the walk unit (one walker and
-a one-entry miss buffer), one replay slot with its scan register, the
+(E2 input register, SRAM read at E3, a hit queue and a walk path after E3), the
+walk unit (one walker, a one-entry miss buffer and the register of a resumed
+request), one replay slot with its scan register (two in a second run), the
 fault-record register and the command sequencer (inv_start, hold, drain, sweep,
 scan).
 
-The only stalls and bypasses are those of the specification and the unit
-sequence. A micro-TLB hit wins the output register. A waiting return holds
-``req_ready`` low until the accepted requests have left the lookup stage and the
-return has loaded. At inv_start the micro-TLB entry is cleared and the fill flag
-of every lookup and return in flight is cleared. Hold stops lookups entering E2
-and walks starting. The drain waits for ``bank_busy`` and ``walk_busy``, and the
-sweep takes one set a cycle. Returns enter the port with bank hits first, then
-walk results, then aborted requests.
+The only stalls and bypasses are those of the specification and the RTL. A
+micro-TLB hit wins the output register, and the lookup stage moves only when
+both the output register and the miss queue can take its request. A return that
+fails to load drops ``req_ready`` on the next edge, and ready stays low until
+the return has loaded. At inv_start the fill flag of every lookup and return in
+flight is cleared, and the micro-TLB entry is cleared one edge later. A return
+fills the micro-TLB one edge after it lands in the port, and the fill removes
+every other entry of the page. Hold stops lookups entering E2 and walks
+starting, and the SRAM is not read during the sweep or on a fill edge. A bank
+issues a lookup only when both its hit queue and its walk path have room. The
+drain waits for ``bank_busy`` and ``walk_busy``, and the sweep takes one set a
+cycle. A miss enters a walk only while a replay slot is reserved for it, and a
+resumed request starts a walk of its own ahead of the misses. Returns enter the
+port with bank hits first, then walk results, then aborted requests.
 
 Three request IDs are reused after their responses, so the traversal unit can
 offer a request every cycle. The model checks ownership (each ID outstanding is
@@ -93,8 +104,10 @@ in exactly one register, and a response for an ID that is not outstanding is an
 error), data as in the message model, progress (every request answered and the
 command finished, from every state) and starvation. Response order on a port is
 free, so order is checked only as "answered once". Starvation is measured by
-counting the micro-TLB hits that take the output register while a return waits,
-and the count must stay below two.
+counting the micro-TLB hits that take the output register while a return waits.
+The plan's latency budget allows two, one on the edge of the collision and one
+for the request accepted on that edge before the registered ready falls, so the
+count must stay below three.
 
 Rules settled by the models
 ---------------------------
@@ -109,21 +122,29 @@ Rules settled by the models
        and misses waiting for a walker are not waited for.
      - With a full replay queue the faulted walk waits for a RESUME, which
        cannot be written while the invalidation keeps BUSY at 1.
-   * - ``bank_busy`` is 0 while the bank output holds a miss that the walk
-       unit refuses, even with lookups behind it.
-     - Walk starts are held, so the miss cannot leave and the lookups behind it
-       never drain. Their fill flags are already cleared.
-   * - A faulted walk parks its requests before it sends a record, and sends a
-       record after each run of parks, once it has no request left or finds no
-       free slot.
+   * - ``bank_busy`` counts the lookup at E3, unless it is a miss held for
+       the walk path, and the hit queue. The input register (E2) and a refused
+       miss are not counted.
+     - Walk starts are held, so a refused miss cannot leave, and the lookups
+       behind it never drain. A lookup in E2 has lost its fill flag at
+       inv_start and fills nothing, so it need not be waited for.
+   * - A miss starts or joins a walk only while the requests in walks, parked
+       or resumed are fewer than the replay slots. A resumed request keeps its
+       reservation, waits in a register of its own and starts a walk ahead of
+       the misses.
+     - Every faulted request then finds a free slot, so no walk waits for one
+       and no invalidation can wait behind such a walk.
+   * - A faulted walk parks all its requests before it sends one record.
      - A record sent before parking lets a resume pass before the request is
-       parked, and the request is never announced again. A record sent only
-       after the last park never comes when the walk's requests do not fit.
+       parked, and the request is never announced again.
    * - A miss joins only a walk that has not yet read its leaf. A resume scan
        frees the slot when it reads it and then hands the request to the walk
        unit.
-     - A walker waiting for a slot must be able to use the slot the scan has
-       just read.
+     - Without the reservation, a walker waiting for a slot must be able to
+       use the slot the scan has just read.
+   * - A micro-TLB fill removes every entry of the same page.
+     - Two misses of one page with a remap between their walks would leave two
+       translations of the page in the micro-TLB.
    * - The fill flag is carried from the bank input register (E2) on, and
        inv_start clears it there too, including a lookup that enters E2 on the
        same edge.
@@ -185,18 +206,32 @@ reproducible. Each one is also a directed test of the testbench.
      - Deadlock. Three misses to one page are in E2, E3 and E4 when INV_PAGE
        starts. The first fills the miss buffer, the second waits at E4 because
        walks are held, and the drain waits for the third in E3 forever.
+   * - Lookups in the bank input register counted in ``bank_busy``
+       (``WAIT_FOR_INPUT_REGISTER``)
+     - Deadlock. Three misses of one page are in the miss buffer, held at E3
+       and in E2 when INV_PAGE starts, and the drain waits for the lookup in E2,
+       which cannot move.
+   * - A fill keeps the other entries of its page (``FILL_KEEPS_SAME_PAGE``)
+     - Two misses of one page with a remap between their walks leave two
+       translations of the page in the micro-TLB.
 
-Without the second rule of the table, the same run also found that a lookup in
-E2 at inv_start filled the micro-TLB with the old translation after the
-acknowledge. With the current rules, a waiting return is overtaken by at most
-one hit, and the limit of two is never reached.
+Without the fill-flag rule at E2, the ``WAIT_BEHIND_BLOCKED_MISS`` run also
+found that a lookup in E2 at inv_start filled the micro-TLB with the old
+translation after the acknowledge. With the current rules, a waiting return is
+overtaken by at most two hits, and the limit of three is never reached.
+
+The slot reservation alone prevents the deadlock of ``WAIT_FOR_FAULTED_WALKS``:
+with that rule and the reservation, the run finds no error (289,330 states).
+Its run therefore also turns the reservation off (``UNRESERVED_SLOTS``), so that
+the counterexample stays reproducible.
 
 Runs
 ----
 
-The models run with two threads. Times are the checker's own, without
-generation and compilation. A run that stops at a counterexample reports the
-states it had explored by then, which varies with thread scheduling.
+The models run with two threads (run model_r3). Times are the checker's own,
+without generation and compilation. A run that stops at a counterexample
+reports the states it had explored by then, which varies with thread
+scheduling.
 
 .. list-table::
    :header-rows: 1
@@ -207,60 +242,79 @@ states it had explored by then, which varies with thread scheduling.
      - Time (s)
      - Result
    * - ``messages``
-     - 2 walkers, no reset
-     - 1,410,681
-     - 45
+     - 2 walkers, 1 slot, no reset
+     - 1,375,090
+     - 43
+     - no error
+   * - ``messages_two_slots``
+     - 1 walker, 2 slots, no reset
+     - 4,873,116
+     - 126
      - no error
    * - ``messages_core_reset``
      - 1 walker, core reset
-     - 806,941
-     - 19
+     - 946,122
+     - 24
      - no error
    * - ``messages_fabric_reset``
      - 1 walker, fabric reset
-     - 2,128,521
-     - 57
+     - 2,448,518
+     - 72
      - no error
    * - ``messages_wait_faulted``
-     - 1 walker, earlier drain rule
-     - 243,183
-     - 5
+     - 1 walker, earlier drain rule, no reservation
+     - 389,678
+     - 9
      - progress violated, as required
    * - ``messages_record_first``
      - 1 walker, record before parking
-     - 370,015
-     - 15
+     - 383,684
+     - 13
      - progress violated, as required
    * - ``messages_single_probe``
      - 1 walker, one-set probe
-     - 17,847
+     - 36,195
      - 0
      - data invariant failed, as required
+   * - ``messages_fill_keeps``
+     - 1 walker, fill keeps the page's other entries
+     - 43,274
+     - 0
+     - micro-TLB invariant failed, as required
    * - ``messages_short_reset``
      - 1 walker, short fabric reset
-     - 484
+     - 993
      - 0
      - command overlap, as required
    * - ``pipeline``
-     - current rules
-     - 2,126,321
-     - 58
+     - current rules, 3 IDs, 1 slot
+     - 875,676
+     - 23
+     - no error
+   * - ``pipeline_two_slots``
+     - current rules, 2 IDs, 2 slots
+     - 3,353,492
+     - 97
      - no error
    * - ``pipeline_ready_drop``
      - one-cycle ``req_ready`` drop
-     - 30,036
+     - 25,286
      - 0
      - starvation bound failed, as required
    * - ``pipeline_blocked_miss``
      - refused miss counted as busy
-     - 2,121,413
-     - 64
+     - 854,598
+     - 26
+     - progress violated, as required
+   * - ``pipeline_input_register``
+     - input register counted as busy
+     - 867,414
+     - 27
      - progress violated, as required
 
-Together the message runs take about 2.5 minutes and the pipeline runs about
-2 minutes, and ``make model`` takes about 6 minutes with generation and
-compilation. The configuration with two walkers and both resets was cut down,
-because it passed 26 million states without finishing in ten minutes.
+``make model`` takes about 10 minutes with generation and compilation. Each
+run fails if one of its settings does not change the model file. Two walkers
+with two slots did not finish: the run passed 13 million states in 300 s.
 
 What the models leave out
 -------------------------
@@ -276,13 +330,18 @@ The message model takes every miss that waits for a walker without limit, so
 back-pressure from a full miss table is checked only in the pipeline model. It
 does not model the reset lengths as times. A reset is released only when the
 crossings it must clear have settled, which is what the minimum lengths in the
-Clocks and resets section guarantee. The run with two walkers has no reset, and
-the reset runs have one walker.
+Clocks and resets section guarantee. The run with two walkers has no reset and
+one slot, so two walks overlap only at a hand-over, and the reset runs have one
+walker. With one slot the reservation admits no join, so joins are checked only
+in the runs with two slots.
 
 The pipeline model has no resets and no command crossing (a command written is
-seen on the next edge), one walker, one replay slot, one bank with a set for each
-page, no large pages and three request IDs. Returns enter the port in a fixed
-priority rather than round-robin, which is safe here because one port has at
-most three requests outstanding. The starvation check is bounded by the model's
-size: a return that waits while the output register is taken by two hits fails
-the run.
+seen on the next edge), one walker, one bank with a set for each page, no large
+pages and three request IDs (two with two slots). The RTL's two-entry queues
+are one entry deep, and the bank's walk queue, the walk unit's eight-entry miss
+queue and its dispatch register are one miss buffer. The sequencer's settling
+cycles, the registered ``walk_busy`` and the second fault-record register are
+left out. Returns enter the port in a fixed priority rather than round-robin,
+which is safe here because one port has at most three requests outstanding.
+The starvation check is bounded by the model's size: a return that waits while
+the output register is taken by three hits fails the run.

@@ -12,6 +12,8 @@ const
   RECORD_BEFORE_PARKING: false;
   SINGLE_SET_PROBE: false;
   SHORT_FABRIC_RESET: false;
+  UNRESERVED_SLOTS: false;
+  FILL_KEEPS_SAME_PAGE: false;
 
 type
   request_id: scalarset(REQUESTS);
@@ -23,7 +25,7 @@ type
   status_t: enum { OK, ABORTED };
   operation_t: enum { INV_PAGE, RESUME, ABORT };
 
-  request_state: enum { IDLE, PORT, BANK_RETURN, MISS, WALK, PARKED, RESPONSE, DONE, LOST };
+  request_state: enum { IDLE, PORT, BANK_INPUT, BANK_RETURN, MISS, RESUMED, WALK, PARKED, RESPONSE, DONE, LOST };
 
   request_t: record
     state: request_state;
@@ -53,6 +55,8 @@ type
     large: boolean;
   end;
 
+  micro_t: array[version_t] of boolean;
+
   command_step: enum { IDLE_STEP, DRAIN, SWEEP, SCAN, FINISH };
 
 var
@@ -63,7 +67,7 @@ var
   remaps: 0..REMAPS;
 
   request: array[request_id] of request_t;
-  micro: array[page_id] of entry_t;
+  micro: array[page_id] of micro_t;
   bank: array[page_id] of entry_t;
   walker: array[walker_id] of walker_t;
   slot: array[slot_id] of request_id;
@@ -102,6 +106,48 @@ begin
     return 0;
   endif;
   return p;
+end;
+
+function micro_hit(m: page_id): boolean;
+begin
+  return exists v: version_t do micro[m][v] endexists;
+end;
+
+-- requests that hold or will need a replay slot
+function reserved(): 0..REQUESTS;
+var n: 0..REQUESTS;
+begin
+  n := 0;
+  for r: request_id do
+    if request[r].state = WALK | request[r].state = PARKED | request[r].state = RESUMED then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function may_dispatch(): boolean;
+begin
+  if UNRESERVED_SLOTS then
+    return true;
+  endif;
+  return reserved() < SLOTS & !exists r: request_id do request[r].state = RESUMED endexists;
+end;
+
+-- the walk unit starts the lowest idle walker and the replay queue parks in the lowest free slot
+function first_free_walker(w: walker_id): boolean;
+begin
+  return walker[w].state = FREE & forall v: walker_id do v < w -> walker[v].state != FREE endforall;
+end;
+
+function first_free_slot(s: slot_id): boolean;
+begin
+  return isundefined(slot[s]) & forall t: slot_id do t < s -> !isundefined(slot[t]) endforall;
+end;
+
+function free_slot(): boolean;
+begin
+  return exists s: slot_id do isundefined(slot[s]) endexists;
 end;
 
 function fabric_busy(): boolean;
@@ -161,9 +207,9 @@ begin
     endif;
   endfor;
   for p: page_id do
-    micro[p].valid := false;
-    undefine micro[p].version;
-    undefine micro[p].large;
+    for v: version_t do
+      micro[p][v] := false;
+    endfor;
     bank[p].valid := false;
     undefine bank[p].version;
     undefine bank[p].large;
@@ -234,9 +280,13 @@ ruleset r: request_id; p: page_id do
   ==>
   begin
     request[r].page := p;
-    if micro[mapping(p)].valid then
-      check_current(mapping(p), micro[mapping(p)].version);
-      set_return(r, OK, micro[mapping(p)].version, false);
+    if micro_hit(mapping(p)) then
+      for v: version_t do
+        if micro[mapping(p)][v] then
+          check_current(mapping(p), v);
+          set_return(r, OK, v, false);
+        endif;
+      endfor;
     else
       request[r].state := PORT;
     endif;
@@ -244,8 +294,18 @@ ruleset r: request_id; p: page_id do
 endruleset;
 
 ruleset r: request_id do
-  rule "main-TLB lookup"
+  rule "bank input register loaded"
     request[r].state = PORT & !hold
+  ==>
+  begin
+    request[r].state := BANK_INPUT;
+    request[r].fill := true;
+  end;
+
+  -- a lookup that entered E2 before inv_start reads the sram during the drain or after the
+  -- sweep, and fills nothing in either case
+  rule "main-TLB lookup"
+    request[r].state = BANK_INPUT & step != SWEEP
   ==>
   var p: page_id;
   begin
@@ -255,9 +315,9 @@ ruleset r: request_id do
       request[r].state := BANK_RETURN;
       request[r].version := bank[p].version;
       request[r].status := OK;
-      request[r].fill := true;
     else
       request[r].state := MISS;
+      undefine request[r].fill;
     endif;
   end;
 
@@ -268,20 +328,29 @@ ruleset r: request_id do
     request[r].state := RESPONSE;
   end;
 
-  rule "response taken"
-    request[r].state = RESPONSE
+  -- the fill follows the return into the port, whether or not the output register is free
+  rule "micro-TLB fill"
+    request[r].state = RESPONSE & request[r].fill
   ==>
   var m: page_id;
   begin
     m := mapping(request[r].page);
-    if request[r].fill then
-      if request[r].status != OK then
-        error "fill from a response that carries no translation";
-      endif;
-      micro[m].valid := true;
-      micro[m].version := request[r].version;
-      micro[m].large := large;
+    if request[r].status != OK then
+      error "fill from a response that carries no translation";
     endif;
+    if !FILL_KEEPS_SAME_PAGE then
+      for v: version_t do
+        micro[m][v] := false;
+      endfor;
+    endif;
+    micro[m][request[r].version] := true;
+    request[r].fill := false;
+  end;
+
+  rule "response taken"
+    request[r].state = RESPONSE & !request[r].fill
+  ==>
+  begin
     undefine request[r];
     request[r].state := DONE;
   end;
@@ -291,6 +360,7 @@ endruleset;
 ruleset r: request_id; w: walker_id do
   rule "miss joins walk"
     request[r].state = MISS & walker[w].state = WALKING & walker[w].page = request[r].page
+    & may_dispatch()
   ==>
   begin
     request[r].state := WALK;
@@ -299,8 +369,21 @@ ruleset r: request_id; w: walker_id do
   end;
 
   rule "miss starts walk"
-    request[r].state = MISS & walker[w].state = FREE & !hold
+    request[r].state = MISS & first_free_walker(w) & !hold & may_dispatch()
     & !exists v: walker_id do walker[v].state = WALKING & walker[v].page = request[r].page endexists
+  ==>
+  begin
+    request[r].state := WALK;
+    request[r].walker := w;
+    walker[w].state := WALKING;
+    walker[w].page := request[r].page;
+    walker[w].member[r] := true;
+    walker[w].stale := false;
+  end;
+
+  -- a resumed request keeps the slot it left and starts a walk of its own ahead of misses
+  rule "resumed request starts walk"
+    request[r].state = RESUMED & first_free_walker(w) & !hold
   ==>
   begin
     request[r].state := WALK;
@@ -326,7 +409,7 @@ endruleset;
 
 ruleset r: request_id; w: walker_id; s: slot_id do
   rule "request parked"
-    walker[w].state = FAULTED & walker[w].member[r] & isundefined(slot[s])
+    walker[w].state = FAULTED & walker[w].member[r] & first_free_slot(s)
     & (RECORD_BEFORE_PARKING -> walker[w].recorded)
   ==>
   begin
@@ -380,13 +463,14 @@ ruleset w: walker_id do
     free_walker(w);
   end;
 
-  -- A record goes out after each run of parks, once the walk has no request left or no
-  -- slot is free, so that every parked request is announced by a record sent after it.
+  -- the record goes out once every request of the walk is parked, which the slot
+  -- reservation guarantees. without it, a walk that finds the queue full records what it
+  -- has parked so far.
   rule "fault record sent"
     walker[w].state = FAULTED & !fault_valid
     & (RECORD_BEFORE_PARKING -> !walker[w].recorded)
     & (!RECORD_BEFORE_PARKING -> walker[w].unrecorded
-       & (!members(w) | !exists s: slot_id do isundefined(slot[s]) endexists))
+       & (!members(w) | (UNRESERVED_SLOTS & !free_slot())))
   ==>
   begin
     fault_valid := true;
@@ -514,11 +598,11 @@ begin
   core_page := fabric_page;
   position := 0;
   if fabric_op = INV_PAGE then
-    micro[mapping(fabric_page)].valid := false;
-    undefine micro[mapping(fabric_page)].version;
-    undefine micro[mapping(fabric_page)].large;
+    for v: version_t do
+      micro[mapping(fabric_page)][v] := false;
+    endfor;
     for r: request_id do
-      if request[r].state = RESPONSE | request[r].state = BANK_RETURN then
+      if request[r].state = RESPONSE | request[r].state = BANK_RETURN | request[r].state = BANK_INPUT then
         request[r].fill := false;
       endif;
     endfor;
@@ -578,7 +662,8 @@ begin
     if request[r].page = core_page then
       undefine slot[s];
       if core_op = RESUME then
-        request[r].state := MISS;
+        request[r].state := RESUMED;
+        undefine request[r].fill;
       else
         set_return(r, ABORTED, 0, false);
         undefine request[r].version;
@@ -658,7 +743,7 @@ end;
 -- properties
 invariant "no old translation cached after acknowledge"
   forall p: page_id do
-    (!dirty[mapping(p)] & micro[mapping(p)].valid -> micro[mapping(p)].version = current[mapping(p)])
+    (!dirty[mapping(p)] -> !micro[mapping(p)][1 - current[mapping(p)]])
     & (!dirty[mapping(p)] & bank[p].valid -> bank[p].version = current[mapping(p)])
   endforall
   & forall r: request_id do
@@ -670,6 +755,14 @@ invariant "no old translation cached after acknowledge"
     walker[w].state = RESULT & !walker[w].stale & !dirty[mapping(walker[w].page)]
     -> walker[w].version = current[mapping(walker[w].page)]
   endforall;
+
+invariant "one translation of a page in the micro-TLB"
+  forall p: page_id do
+    !(micro[p][0] & micro[p][1])
+  endforall;
+
+invariant "replay slot reserved for every walking, parked or resumed request"
+  UNRESERVED_SLOTS | reserved() <= SLOTS;
 
 invariant "request owned by exactly one place"
   forall r: request_id do

@@ -9,6 +9,8 @@ MODEL_SMALL := -e 's/^  WALKERS: 2;/  WALKERS: 1;/'
 MODEL_NO_CORE_RESET := -e 's/^  CORE_RESETS: 1;/  CORE_RESETS: 0;/'
 MODEL_NO_FABRIC_RESET := -e 's/^  FABRIC_RESETS: 1;/  FABRIC_RESETS: 0;/'
 MODEL_NO_RESET := $(MODEL_NO_CORE_RESET) $(MODEL_NO_FABRIC_RESET)
+MODEL_TWO_SLOTS := -e 's/^  SLOTS: 1;/  SLOTS: 2;/'
+MODEL_TWO_IDS := -e 's/^  IDS: 3;/  IDS: 2;/'
 model_old_rule = -e 's/^  $(1): false;/  $(1): true;/'
 
 # name, source model, settings, text the run must print
@@ -16,6 +18,8 @@ define model_run
 $(MODEL_BUILD)/$(1).m: model/$(2).m model/model.mk
 	mkdir -p $(MODEL_BUILD)
 	sed -e '' $(3) $$< > $$@
+	@test "$$$$(diff $$< $$@ | grep -c '^>')" -eq $(words $(filter 's/%,$(3))) \
+		|| { echo "$(1): a setting did not apply to model/$(2).m"; rm -f $$@; exit 1; }
 
 $(MODEL_BUILD)/$(1): $(MODEL_BUILD)/$(1).m
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --output $$@.c $$<
@@ -34,17 +38,21 @@ endef
 
 # current rules
 $(eval $(call model_run,messages,messages,$(MODEL_NO_RESET),No error found))
+$(eval $(call model_run,messages_two_slots,messages,$(MODEL_SMALL) $(MODEL_NO_RESET) $(MODEL_TWO_SLOTS),No error found))
 $(eval $(call model_run,messages_core_reset,messages,$(MODEL_SMALL) $(MODEL_NO_FABRIC_RESET),No error found))
 $(eval $(call model_run,messages_fabric_reset,messages,$(MODEL_SMALL) $(MODEL_NO_CORE_RESET),No error found))
 $(eval $(call model_run,pipeline,pipeline,,No error found))
+$(eval $(call model_run,pipeline_two_slots,pipeline,$(MODEL_TWO_IDS) $(MODEL_TWO_SLOTS),No error found))
 
 # earlier rules must still fail
-$(eval $(call model_run,messages_wait_faulted,messages,$(MODEL_SMALL) $(MODEL_NO_RESET) $(call model_old_rule,WAIT_FOR_FAULTED_WALKS),liveness property "every request answered and every command finished" violated))
+$(eval $(call model_run,messages_wait_faulted,messages,$(MODEL_SMALL) $(MODEL_NO_RESET) $(call model_old_rule,WAIT_FOR_FAULTED_WALKS) $(call model_old_rule,UNRESERVED_SLOTS),liveness property "every request answered and every command finished" violated))
 $(eval $(call model_run,messages_record_first,messages,$(MODEL_SMALL) $(MODEL_NO_RESET) $(call model_old_rule,RECORD_BEFORE_PARKING),liveness property "every request answered and every command finished" violated))
 $(eval $(call model_run,messages_single_probe,messages,$(MODEL_SMALL) $(MODEL_NO_RESET) $(call model_old_rule,SINGLE_SET_PROBE),invariant "no old translation cached after acknowledge" failed))
+$(eval $(call model_run,messages_fill_keeps,messages,$(MODEL_SMALL) $(MODEL_NO_RESET) $(call model_old_rule,FILL_KEEPS_SAME_PAGE),invariant "one translation of a page in the micro-TLB" failed))
 $(eval $(call model_run,messages_short_reset,messages,$(MODEL_SMALL) $(MODEL_NO_CORE_RESET) $(call model_old_rule,SHORT_FABRIC_RESET),new command overlaps the previous one))
 $(eval $(call model_run,pipeline_ready_drop,pipeline,$(call model_old_rule,ONE_CYCLE_READY_DROP),invariant "waiting return overtaken by a bounded number of hits" failed))
 $(eval $(call model_run,pipeline_blocked_miss,pipeline,$(call model_old_rule,WAIT_BEHIND_BLOCKED_MISS),liveness property "every request answered" violated))
+$(eval $(call model_run,pipeline_input_register,pipeline,$(call model_old_rule,WAIT_FOR_INPUT_REGISTER),liveness property "every request answered" violated))
 
 # one run at a time, to keep to the thread limit
 .PHONY: model model-runs

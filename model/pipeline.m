@@ -2,11 +2,12 @@ const
   IDS: 3;
   PAGES: 2;
   SLOTS: 1;
-  OVERTAKE_LIMIT: 2;
+  OVERTAKE_LIMIT: 3;
 
-  -- earlier rule, kept to reproduce its counterexample
+  -- earlier rules, each kept to reproduce its counterexample
   ONE_CYCLE_READY_DROP: false;
   WAIT_BEHIND_BLOCKED_MISS: false;
+  WAIT_FOR_INPUT_REGISTER: false;
 
 type
   id_t: 0..IDS-1;
@@ -14,8 +15,7 @@ type
   slot_id: 0..SLOTS-1;
   version_t: 0..1;
   count_t: 0..OVERTAKE_LIMIT;
-
-  status_t: enum { OK, ABORTED };
+  occupancy_t: 0..IDS+SLOTS;
 
   item_t: record
     valid: boolean;
@@ -23,13 +23,9 @@ type
     page: page_id;
   end;
 
-  return_t: record
+  response_t: record
     valid: boolean;
     id: id_t;
-    page: page_id;
-    status: status_t;
-    version: version_t;
-    fill: boolean;
   end;
 
   lookup_t: record
@@ -37,8 +33,23 @@ type
     id: id_t;
     page: page_id;
     hit: boolean;
+    held: boolean;
     version: version_t;
     fill: boolean;
+  end;
+
+  hit_t: record
+    valid: boolean;
+    id: id_t;
+    page: page_id;
+    version: version_t;
+    fill: boolean;
+  end;
+
+  fill_t: record
+    valid: boolean;
+    page: page_id;
+    version: version_t;
   end;
 
   walker_state: enum { FREE, READ, RESULT, FAULTED };
@@ -61,26 +72,29 @@ var
   outstanding: array[id_t] of boolean;
   offer: item_t;
   req_ready: boolean;
+  return_hold: boolean;
   buffer: array[0..1] of item_t;
-  output: return_t;
+  output: response_t;
   micro: array[page_id] of entry_t;
+  fill_pending: fill_t;
+  inv_pending: boolean;
   overtakes: count_t;
 
   miss_queue: item_t;
   e2: lookup_t;
   e3: lookup_t;
-  e4: lookup_t;
-  e5: return_t;
+  hit_queue: hit_t;
+  e5: response_t;
   bank: array[page_id] of entry_t;
 
   miss_buffer: item_t;
+  resume_held: item_t;
   walker: walker_state;
   walk_page: page_id;
   member: array[id_t] of boolean;
   walk_version: version_t;
   stale: boolean;
   filled: boolean;
-  unrecorded: boolean;
   slot: array[slot_id] of item_t;
   fault_valid: boolean;
   fault_page: page_id;
@@ -98,13 +112,25 @@ begin
   x.valid := false;
 end;
 
-procedure clear_return(var x: return_t);
+procedure clear_response(var x: response_t);
 begin
   undefine x;
   x.valid := false;
 end;
 
 procedure clear_lookup(var x: lookup_t);
+begin
+  undefine x;
+  x.valid := false;
+end;
+
+procedure clear_hit(var x: hit_t);
+begin
+  undefine x;
+  x.valid := false;
+end;
+
+procedure clear_fill(var x: fill_t);
 begin
   undefine x;
   x.valid := false;
@@ -128,19 +154,35 @@ begin
   return exists i: id_t do member[i] endexists;
 end;
 
-function free_slot(): boolean;
+-- requests that hold or will need a replay slot
+function occupancy(): occupancy_t;
+var n: occupancy_t;
 begin
-  return exists s: slot_id do !slot[s].valid endexists;
+  n := 0;
+  if walker != FREE then
+    for i: id_t do
+      if member[i] then n := n + 1; endif;
+    endfor;
+  endif;
+  for s: slot_id do
+    if slot[s].valid then n := n + 1; endif;
+  endfor;
+  if resume_held.valid then n := n + 1; endif;
+  if scan_item.valid & command = SCAN & operation = RESUME then n := n + 1; endif;
+  return n;
 end;
 
--- A miss at the bank output that the walk unit refuses makes the bank idle for the drain,
--- because walk starts are held and the lookups behind it could never leave.
+-- a miss held at E3 for the walk path keeps no translation, and a lookup still in E2
+-- lost its fill flag at inv_start, so neither is waited for
 function bank_busy(): boolean;
 begin
-  if e4.valid & !e4.hit & !WAIT_BEHIND_BLOCKED_MISS then
-    return false;
+  if WAIT_BEHIND_BLOCKED_MISS then
+    return e2.valid | e3.valid | hit_queue.valid;
   endif;
-  return e2.valid | e3.valid | (e4.valid & e4.hit);
+  if WAIT_FOR_INPUT_REGISTER then
+    return e2.valid | (e3.valid & !e3.held) | hit_queue.valid;
+  endif;
+  return (e3.valid & !e3.held) | hit_queue.valid;
 end;
 
 function walk_busy(): boolean;
@@ -158,28 +200,19 @@ begin
   endfor;
   stale := false;
   filled := false;
-  unrecorded := false;
 end;
 
--- walk unit accepts a miss
-function walk_accept(x: item_t): boolean;
+procedure start_walk(x: item_t);
 begin
-  if walker = READ & walk_page = x.page then
-    member[x.id] := true;
-    return true;
-  endif;
-  if walker = FREE & !hold then
-    walker := READ;
-    walk_page := x.page;
-    member[x.id] := true;
-    stale := false;
-    return true;
-  endif;
-  return false;
+  walker := READ;
+  walk_page := x.page;
+  member[x.id] := true;
+  stale := false;
+  filled := false;
 end;
 
-function place_count(i: id_t): 0..12;
-var n: 0..12;
+function place_count(i: id_t): 0..16;
+var n: 0..16;
 begin
   n := 0;
   if offer.valid & offer.id = i then n := n + 1; endif;
@@ -190,9 +223,10 @@ begin
   if miss_queue.valid & miss_queue.id = i then n := n + 1; endif;
   if e2.valid & e2.id = i then n := n + 1; endif;
   if e3.valid & e3.id = i then n := n + 1; endif;
-  if e4.valid & e4.id = i then n := n + 1; endif;
+  if hit_queue.valid & hit_queue.id = i then n := n + 1; endif;
   if e5.valid & e5.id = i then n := n + 1; endif;
   if miss_buffer.valid & miss_buffer.id = i then n := n + 1; endif;
+  if resume_held.valid & resume_held.id = i then n := n + 1; endif;
   if walker != FREE & member[i] then n := n + 1; endif;
   for s: slot_id do
     if slot[s].valid & slot[s].id = i then n := n + 1; endif;
@@ -219,16 +253,20 @@ startstate "reset"
   endfor;
   clear_item(offer);
   req_ready := true;
+  return_hold := false;
   clear_item(buffer[0]);
   clear_item(buffer[1]);
-  clear_return(output);
+  clear_response(output);
+  clear_fill(fill_pending);
+  inv_pending := false;
   overtakes := 0;
   clear_item(miss_queue);
   clear_lookup(e2);
   clear_lookup(e3);
-  clear_lookup(e4);
-  clear_return(e5);
+  clear_hit(hit_queue);
+  clear_response(e5);
   clear_item(miss_buffer);
+  clear_item(resume_held);
   free_walker();
   for s: slot_id do
     clear_item(slot[s]);
@@ -304,20 +342,42 @@ ruleset rsp_ready: boolean; l2_data: boolean; flt_ready: boolean do
     (rsp_ready -> output.valid) & (l2_data -> walker = READ) & (flt_ready -> fault_valid)
   ==>
   var
+    out_free: boolean;
     waiting: boolean;
-    hit_loaded: boolean;
-    head: item_t;
-    popped: boolean;
     ready_before: boolean;
-    s: slot_id;
+    inv_start: boolean;
+    room: boolean;
+    drained: boolean;
+    e3_was_valid: boolean;
+    hit_was_valid: boolean;
+    bank_fill: boolean;
+    sweeping: boolean;
+    head: item_t;
+    head_hit: boolean;
+    popped: boolean;
+    return_loaded: boolean;
+    hit_space: boolean;
+    miss_space: boolean;
+    drop: boolean;
     chosen: id_t;
     found: boolean;
   begin
+    -- registered inputs of this edge
+    out_free := !output.valid | rsp_ready;
     waiting := e5.valid;
     ready_before := req_ready;
+    inv_start := command = CMD_WRITTEN & operation = INV_PAGE;
+    room := occupancy() < SLOTS;
+    drained := !bank_busy() & !walk_busy();
+    e3_was_valid := e3.valid;
+    hit_was_valid := hit_queue.valid;
+    hit_space := !hit_queue.valid;
+    miss_space := !miss_buffer.valid;
+    bank_fill := walker = RESULT & !filled & !stale;
+    sweeping := command = SWEEP;
     head := buffer[0];
     popped := false;
-    hit_loaded := false;
+    return_loaded := false;
 
     -- response port
     if output.valid & rsp_ready then
@@ -325,7 +385,7 @@ ruleset rsp_ready: boolean; l2_data: boolean; flt_ready: boolean do
         error "response for a request that is not outstanding";
       endif;
       outstanding[output.id] := false;
-      clear_return(output);
+      clear_response(output);
     endif;
 
     -- fault record port
@@ -335,44 +395,115 @@ ruleset rsp_ready: boolean; l2_data: boolean; flt_ready: boolean do
       undefine fault_page;
     endif;
 
-    -- micro-TLB hit wins the output register
-    if head.valid & micro[head.page].valid & !output.valid then
-      check_current(head.page, micro[head.page].version);
-      output.valid := true;
-      output.id := head.id;
-      output.page := head.page;
-      output.status := OK;
-      output.version := micro[head.page].version;
-      output.fill := false;
-      popped := true;
-      hit_loaded := true;
-      if waiting & overtakes < OVERTAKE_LIMIT then
-        overtakes := overtakes + 1;
+    -- walk unit: a resumed request starts ahead of misses, and a miss enters a walk only
+    -- while a replay slot is left for it
+    if resume_held.valid then
+      if walker = FREE & !hold then
+        start_walk(resume_held);
+        clear_item(resume_held);
+      endif;
+    elsif miss_buffer.valid & room then
+      if walker = READ & walk_page = miss_buffer.page then
+        member[miss_buffer.id] := true;
+        clear_item(miss_buffer);
+      elsif walker = FREE & !hold then
+        start_walk(miss_buffer);
+        clear_item(miss_buffer);
       endif;
     endif;
 
-    -- waiting return loads and fills
-    if !hit_loaded & e5.valid & !output.valid then
-      output := e5;
-      if e5.fill then
-        micro[e5.page].valid := true;
-        micro[e5.page].version := e5.version;
+    -- bank, E3 to the hit queue or the walk path
+    if e3.valid then
+      if e3.hit & hit_space then
+        hit_queue.valid := true;
+        hit_queue.id := e3.id;
+        hit_queue.page := e3.page;
+        hit_queue.version := e3.version;
+        hit_queue.fill := e3.fill;
+        clear_lookup(e3);
+      elsif !e3.hit & miss_space then
+        miss_buffer.valid := true;
+        miss_buffer.id := e3.id;
+        miss_buffer.page := e3.page;
+        clear_lookup(e3);
+      elsif !e3.hit then
+        e3.held := true;
       endif;
-      clear_return(e5);
+    endif;
+
+    -- bank, E2 reads the sram
+    if e2.valid & (!e3_was_valid | (hit_space & miss_space)) & !bank_fill & !sweeping then
+      e3.valid := true;
+      e3.id := e2.id;
+      e3.page := e2.page;
+      e3.held := false;
+      e3.hit := bank[e2.page].valid;
+      e3.fill := e2.fill;
+      if bank[e2.page].valid then
+        check_current(e2.page, bank[e2.page].version);
+        e3.version := bank[e2.page].version;
+      else
+        undefine e3.version;
+      endif;
+      clear_lookup(e2);
+    endif;
+
+    -- port miss queue to the bank input register
+    if miss_queue.valid & !e2.valid & !hold then
+      e2.valid := true;
+      e2.id := miss_queue.id;
+      e2.page := miss_queue.page;
+      e2.hit := false;
+      e2.held := false;
+      e2.fill := true;
+      clear_item(miss_queue);
+    endif;
+
+    -- lookup stage moves only when the output register and the miss queue can both take it
+    head_hit := head.valid & micro[head.page].valid;
+    if head.valid & out_free & !miss_queue.valid then
+      if head_hit then
+        check_current(head.page, micro[head.page].version);
+        output.valid := true;
+        output.id := head.id;
+        if waiting & overtakes < OVERTAKE_LIMIT then
+          overtakes := overtakes + 1;
+        endif;
+      else
+        miss_queue := head;
+      endif;
+      popped := true;
+    endif;
+    if out_free & waiting & !(popped & head_hit) then
+      output := e5;
+      clear_response(e5);
+      return_loaded := true;
       overtakes := 0;
     endif;
 
-    -- return path into the port
+    -- micro-TLB, cleared a cycle after inv_start, filled a cycle after the return lands
+    if inv_pending then
+      clear_entry(micro[command_page]);
+      inv_pending := false;
+    endif;
+    if fill_pending.valid & !inv_start then
+      micro[fill_pending.page].valid := true;
+      micro[fill_pending.page].version := fill_pending.version;
+    endif;
+    clear_fill(fill_pending);
+
+    -- return path into the port, bank hits first
     if !e5.valid then
-      if e4.valid & e4.hit then
+      if hit_was_valid then
         e5.valid := true;
-        e5.id := e4.id;
-        e5.page := e4.page;
-        e5.status := OK;
-        e5.version := e4.version;
-        e5.fill := e4.fill;
-        clear_lookup(e4);
-      elsif walker = RESULT & members() then
+        e5.id := hit_queue.id;
+        if hit_queue.fill then
+          fill_pending.valid := true;
+          fill_pending.page := hit_queue.page;
+          fill_pending.version := hit_queue.version;
+        endif;
+        clear_hit(hit_queue);
+      elsif walker = RESULT & filled & members() then
         for i: id_t do
           if member[i] then
             chosen := i;
@@ -380,73 +511,20 @@ ruleset rsp_ready: boolean; l2_data: boolean; flt_ready: boolean do
         endfor;
         e5.valid := true;
         e5.id := chosen;
-        e5.page := walk_page;
-        e5.status := OK;
-        e5.version := walk_version;
-        e5.fill := !stale;
+        if !stale then
+          fill_pending.valid := true;
+          fill_pending.page := walk_page;
+          fill_pending.version := walk_version;
+        endif;
         member[chosen] := false;
       elsif scan_item.valid & command = SCAN & operation = ABORT then
         e5.valid := true;
         e5.id := scan_item.id;
-        e5.page := scan_item.page;
-        e5.status := ABORTED;
-        e5.version := 0;
-        e5.fill := false;
         clear_item(scan_item);
       endif;
     endif;
 
-    -- bank miss to the walk unit
-    if e4.valid & !e4.hit then
-      head.valid := true;
-      head.id := e4.id;
-      head.page := e4.page;
-      if walk_accept(head) then
-        clear_lookup(e4);
-      elsif !miss_buffer.valid then
-        miss_buffer := head;
-        clear_lookup(e4);
-      endif;
-      head := buffer[0];
-    endif;
-
-    -- bank pipeline
-    if e3.valid & !e4.valid then
-      e4 := e3;
-      clear_lookup(e3);
-    endif;
-    if e2.valid & !e3.valid then
-      e3.valid := true;
-      e3.id := e2.id;
-      e3.page := e2.page;
-      e3.hit := bank[e2.page].valid;
-      if bank[e2.page].valid then
-        check_current(e2.page, bank[e2.page].version);
-        e3.version := bank[e2.page].version;
-        e3.fill := e2.fill;
-      endif;
-      clear_lookup(e2);
-    endif;
-    if miss_queue.valid & !e2.valid & !hold then
-      e2.valid := true;
-      e2.id := miss_queue.id;
-      e2.page := miss_queue.page;
-      e2.fill := true;
-      clear_item(miss_queue);
-    endif;
-
-    -- micro-TLB miss
-    if !popped & head.valid & !micro[head.page].valid & !miss_queue.valid then
-      miss_queue := head;
-      popped := true;
-    endif;
-
     -- walker
-    if miss_buffer.valid then
-      if walk_accept(miss_buffer) then
-        clear_item(miss_buffer);
-      endif;
-    endif;
     switch walker
     case READ:
       if l2_data then
@@ -456,7 +534,6 @@ ruleset rsp_ready: boolean; l2_data: boolean; flt_ready: boolean do
           filled := false;
         else
           walker := FAULTED;
-          unrecorded := false;
         endif;
       endif;
     case RESULT:
@@ -470,26 +547,27 @@ ruleset rsp_ready: boolean; l2_data: boolean; flt_ready: boolean do
         free_walker();
       endif;
     case FAULTED:
+      -- park every request, then send one record
       found := false;
       for i: id_t do
-        if !found & member[i] & free_slot() then
-          for k: slot_id do
-            if !found & !slot[k].valid then
-              slot[k].valid := true;
-              slot[k].id := i;
-              slot[k].page := walk_page;
+        if !found & member[i] then
+          for s: slot_id do
+            if !found & !slot[s].valid then
+              slot[s].valid := true;
+              slot[s].id := i;
+              slot[s].page := walk_page;
               member[i] := false;
-              unrecorded := true;
               found := true;
             endif;
           endfor;
+          if !found then
+            error "faulted walk finds no free replay slot";
+          endif;
         endif;
       endfor;
-      if !found & unrecorded & !fault_valid & (!members() | !free_slot()) then
+      if !found & !fault_valid then
         fault_valid := true;
         fault_page := walk_page;
-        unrecorded := false;
-      elsif !found & !unrecorded & !members() then
         free_walker();
       endif;
     else
@@ -499,17 +577,12 @@ ruleset rsp_ready: boolean; l2_data: boolean; flt_ready: boolean do
     switch command
     case CMD_WRITTEN:
       if operation = INV_PAGE then
-        clear_entry(micro[command_page]);
-        if output.valid then
-          output.fill := false;
+        inv_pending := true;
+        clear_fill(fill_pending);
+        if hit_queue.valid then
+          hit_queue.fill := false;
         endif;
-        if e5.valid then
-          e5.fill := false;
-        endif;
-        if e4.valid & e4.hit then
-          e4.fill := false;
-        endif;
-        if e3.valid & e3.hit then
+        if e3.valid then
           e3.fill := false;
         endif;
         if e2.valid then
@@ -525,7 +598,7 @@ ruleset rsp_ready: boolean; l2_data: boolean; flt_ready: boolean do
         command := SCAN;
       endif;
     case DRAIN:
-      if !bank_busy() & !walk_busy() then
+      if drained then
         position := 0;
         command := SWEEP;
       endif;
@@ -543,8 +616,8 @@ ruleset rsp_ready: boolean; l2_data: boolean; flt_ready: boolean do
         undefine command_page;
       endif;
     case SCAN:
-      if scan_item.valid & operation = RESUME & !miss_buffer.valid then
-        miss_buffer := scan_item;
+      if scan_item.valid & operation = RESUME & !resume_held.valid then
+        resume_held := scan_item;
         clear_item(scan_item);
       endif;
       if !scan_item.valid then
@@ -554,10 +627,9 @@ ruleset rsp_ready: boolean; l2_data: boolean; flt_ready: boolean do
           undefine operation;
           undefine command_page;
         else
-          s := position;
-          if slot[s].valid & slot[s].page = command_page then
-            scan_item := slot[s];
-            clear_item(slot[s]);
+          if slot[position].valid & slot[position].page = command_page then
+            scan_item := slot[position];
+            clear_item(slot[position]);
           endif;
           position := position + 1;
         endif;
@@ -565,7 +637,7 @@ ruleset rsp_ready: boolean; l2_data: boolean; flt_ready: boolean do
     else
     endswitch;
 
-    -- request buffer
+    -- input register and skid entry
     if popped then
       buffer[0] := buffer[1];
       clear_item(buffer[1]);
@@ -580,10 +652,13 @@ ruleset rsp_ready: boolean; l2_data: boolean; flt_ready: boolean do
     endif;
 
     -- registered ready
+    drop := waiting & !return_loaded;
     if ONE_CYCLE_READY_DROP then
-      req_ready := !buffer[1].valid & !(e5.valid & ready_before);
+      return_hold := false;
+      req_ready := !buffer[1].valid & !(drop & ready_before);
     else
-      req_ready := !buffer[1].valid & !e5.valid;
+      return_hold := (return_hold | drop) & e5.valid;
+      req_ready := !buffer[1].valid & !return_hold;
     endif;
   end;
 endruleset;
@@ -598,8 +673,9 @@ invariant "no old translation cached after acknowledge"
     (!dirty[p] & micro[p].valid -> micro[p].version = current[p])
     & (!dirty[p] & bank[p].valid -> bank[p].version = current[p])
   endforall
-  & (e5.valid & e5.fill & !dirty[e5.page] -> e5.version = current[e5.page])
-  & (e4.valid & e4.hit & e4.fill & !dirty[e4.page] -> e4.version = current[e4.page])
+  & (fill_pending.valid & !dirty[fill_pending.page] -> fill_pending.version = current[fill_pending.page])
+  & (hit_queue.valid & hit_queue.fill & !dirty[hit_queue.page]
+     -> hit_queue.version = current[hit_queue.page])
   & (e3.valid & e3.hit & e3.fill & !dirty[e3.page] -> e3.version = current[e3.page])
   & (walker = RESULT & !stale & !dirty[walk_page] -> walk_version = current[walk_page]);
 
