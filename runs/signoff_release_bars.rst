@@ -44,7 +44,8 @@ signoff_release. The model check's other 18 class lines passed. Its one miss,
 its cause was not found.
 
 Build products of ``make views`` in this run, which are not committed (the GDS
-and SPEF carry their date, so another build gives other sums):
+carries its date, so another build gives another sum; the SPEF and netlist
+sums came out equal again in run signoff_release_1_0):
 
 .. list-table::
    :header-rows: 1
