@@ -42,3 +42,4 @@ model_check_o2o,2026-12-26,28081d9,views,,,,,,,,make views and make model-check 
 model_r3,2026-12-26,ac70757-dirty,model,,,,,,,,make model (2 threads a run, 9.5 min) with both Murphi models brought to the RTL as built (slot reservation, resumed-request register, drain rule at E2 and E3, late micro-TLB fill and clear, ready drop after a failed load): 6 current-rule runs no error (messages 1375090 states; messages_two_slots 4873116; pipeline 875676; pipeline_two_slots 3353492); 8 earlier-rule runs fail as required, 3 of them new (input register counted busy, fill keeps same page, unreserved slots for the drain deadlock)
 signoff_release_1_0,2026-12-26,9cacd0f,signoff,27.1,,8.2,0,0,26708,,make signoff SIGNOFF_FLAGS=--release from a clean checkout with an empty build folder (133 min on 15 cores): layout identical to route_eco; func and shift SIGNOFF PASS under the release bars (29 passed each; rebuilt 11/11; record 24/24; lock not applicable without a reference copy beside the checkout); own checks passed, the model check with 0 failures (20 of 20 class lines)
 signoff_lock_1_0,2026-12-26,9cacd0f,signoff,,,,,,,,signoff run --only lock in both workloads in a checkout of 9cacd0f with the reference copy of the locked limits beside it: lock 2 of 2 passed in each
+ci_1_0,2026-12-26,6baabd3,ci,,,,,,,,clean clone of v1.0 (6baabd3): .ci/run with an empty HOME passed in 588 s (bench checks, synthesis, placement and its checks, equivalence, early sign-off, every bad-input case including the model correction's)
