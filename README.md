@@ -22,7 +22,10 @@ under the release bars, found the committed views equal to the rebuilt ones,
 and passed every own check, the Liberty model check included. `signoff/pending`
 is empty.** The commits after 9cacd0f up to the tag change only documents, run
 records, `tools/README.rst` and the Murphi models in `model/`, none of which
-`make signoff` reads (`git diff --stat 9cacd0f v1.0`).
+a target of `make signoff` depends on; the Makefile includes
+`model/model.mk`, which defines only the `make model` runs
+(`git diff --stat 9cacd0f v1.0`). A clean clone of `v1.0` passed `.ci/run`
+with an empty HOME in 588 s (run ci_1_0).
 
 That run's checkout had no reference copy of the locked limits beside it, so
 its lock check was not applicable; run signoff_lock_1_0 ran that check alone on
