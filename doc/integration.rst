@@ -534,8 +534,10 @@ comment at the pin). In this layout one input changes, in both modes:
      - none
 
 The whole table of the pin is raised by the change found at zero input and
-clock slew, the point that the model check compares. At other slews the change
-through the full adder can differ, and no check compares it there.
+clock slew, the point that the model check compares. At FF in ``func``, a
+session of the netlist at input slews of 5 to 160 ps found the raised table
+within 0.03 ps of the netlist (run model_o2o_slew). The clock-slew axis and the
+SS tables were not compared at other slews.
 
 ``rst_n``, ``hresetn`` and ``scan_in`` in ``func`` are bounded by a maximum
 delay that ignores clock latency (909 ps, 2,500 ps for ``hresetn``). A Liberty

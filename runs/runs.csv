@@ -43,3 +43,4 @@ model_r3,2026-12-26,ac70757-dirty,model,,,,,,,,make model (2 threads a run, 9.5 
 signoff_release_1_0,2026-12-26,9cacd0f,signoff,27.1,,8.2,0,0,26708,,make signoff SIGNOFF_FLAGS=--release from a clean checkout with an empty build folder (133 min on 15 cores): layout identical to route_eco; func and shift SIGNOFF PASS under the release bars (29 passed each; rebuilt 11/11; record 24/24; lock not applicable without a reference copy beside the checkout); own checks passed, the model check with 0 failures (20 of 20 class lines)
 signoff_lock_1_0,2026-12-26,9cacd0f,signoff,,,,,,,,signoff run --only lock in both workloads in a checkout of 9cacd0f with the reference copy of the locked limits beside it: lock 2 of 2 passed in each
 ci_1_0,2026-12-26,6baabd3,ci,,,,,,,,clean clone of v1.0 (6baabd3): .ci/run with an empty HOME passed in 588 s (bench checks, synthesis, placement and its checks, equivalence, early sign-off, every bad-input case including the model correction's)
+model_o2o_slew,2026-12-26,31ee4cf,views,,,,,,,,one-off netlist session (func FF, the model check's boundary) with set_input_transition 0 to 160 ps on axi_arready: the raised setup tables within 0.03 ps of the netlist at every input slew (clock slew 0); clock-slew axis and SS not compared

@@ -36,8 +36,9 @@ Open, with reasons:
 - The router's model writer leaves out paths through a cell's output-to-output
   arc (the full adder's `CON` to `SN`). `make views` raises the affected
   input's Liberty tables by the difference found at zero slew
-  (`axi_arready`, up to 5.85 ps at FF); at other slews the difference is not
-  compared by any check.
+  (`axi_arready`, up to 5.85 ps at FF). A one-off session found the raised
+  FF table within 0.03 ps of the netlist at input slews up to 160 ps (run
+  model_o2o_slew); the clock-slew axis is compared by no check.
 - The shift-mode timing audit of the sign-off takes about two hours a workload
   (118 minutes in signoff_release_1_0), and no faster form of the shift
   constraints was tried.
