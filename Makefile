@@ -78,7 +78,7 @@ power-config: $(FLOORPLAN_DB)
 # and refuses each list that it cannot place, leaving the model as it was
 MODEL_O2O_CASE := tests/cases/model_o2o
 .PHONY: model-o2o-test
-model-o2o-test: scripts/model_o2o.py
+model-o2o-test: scripts/model_o2o.py scripts/liberty_text.py
 	@mkdir -p $(BUILD)/model_o2o
 	@cp $(MODEL_O2O_CASE)/model.lib $(BUILD)/model_o2o/good.lib
 	@python3 scripts/model_o2o.py --lib $(BUILD)/model_o2o/good.lib --o2o $(MODEL_O2O_CASE)/good.o2o.txt

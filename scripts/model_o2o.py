@@ -16,6 +16,10 @@ import re
 import sys
 from pathlib import Path
 
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from liberty_text import pin_span, shift_tables, timing_groups  # noqa: E402
+
 SLACKS = ('setup', 'rise'), ('setup', 'fall'), ('hold', 'rise'), ('hold', 'fall')
 # a difference smaller than this is rounding, not a path
 SMALLEST_PS = 0.005
@@ -63,114 +67,51 @@ def read_o2o(path):
     return changes, arcs
 
 
-def shift_values(lines, delta):
-    """The lines of a values(...) attribute with delta added to each number."""
-    def shift(match):
-        value = round(float(match.group(0)) + delta, 2)
-        text = f'{value:.2f}'.rstrip('0').rstrip('.')
-        return '0' if text in ('-0', '') else text
-    shifted = []
-    for line in lines:
-        head, quote, rest = line.partition('"')
-        body = re.sub(r'"[^"]*"', lambda m: re.sub(r'-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?', shift, m.group(0)), quote + rest)
-        shifted.append(head + body)
-    return shifted
+def rounded(value):
+    """A table value as the router writes it: two decimals at most, no trailing zeros."""
+    text = f'{round(value, 2):.2f}'.rstrip('0').rstrip('.')
+    return '0' if text in ('-0', '') else text
 
 
-def edit_timing(block, deltas, port):
-    """A timing group's lines with its constraints raised; (lines, related pin, timing type, applied)."""
-    related = re.findall(r'^\s*related_pin\s*:\s*"?([^";]+)"?\s*;', '\n'.join(block), re.M)
-    kinds = re.findall(r'^\s*timing_type\s*:\s*"?(\w+)"?\s*;', '\n'.join(block), re.M)
-    if len(related) != 1 or len(kinds) != 1:
-        raise ValueError(f'{port}: a timing group without one related_pin and one timing_type')
-    kind = kinds[0]
-    check = 'setup' if kind.startswith('setup_') else 'hold' if kind.startswith('hold_') else None
-    if check is None:
-        return block, related[0], kind, []
-    out, applied = [], []
-    index = 0
-    while index < len(block):
-        line = block[index]
-        match = re.match(r'\s*(rise|fall)_constraint\s*\(', line)
-        if not match:
-            out.append(line)
-            index += 1
+def describe(applied):
+    return ', '.join(f'{check} {edge} {delta:+.2f} ps' for check, edge, delta in applied)
+
+
+def edit_pin(text, port, deltas, arcs):
+    """The model's text with one pin's setup and hold tables raised, and what was raised."""
+    start, end = pin_span(text, port)
+    body = text[start:end]
+    clocks, applied = set(), []
+    for group in reversed(timing_groups(body)):
+        block = group.group(0)
+        related = re.findall(r'^\s*related_pin\s*:\s*"?([^";]+)"?\s*;', block, re.M)
+        kinds = re.findall(r'^\s*timing_type\s*:\s*"?(\w+)"?\s*;', block, re.M)
+        if len(related) != 1 or len(kinds) != 1:
+            raise ValueError(f'{port}: a timing group without one related_pin and one timing_type')
+        check = kinds[0].split('_')[0]
+        if check not in ('setup', 'hold'):
             continue
-        edge = match.group(1)
-        delta = deltas.get((check, edge), 0.0)
-        out.append(line)
-        index += 1
-        while index < len(block) and 'values' not in block[index]:
-            if block[index].strip() == '}':
-                raise ValueError(f'{port}: {kind} {edge}_constraint without values')
-            out.append(block[index])
-            index += 1
-        start = index
-        while index < len(block) and not block[index].rstrip().endswith(');'):
-            index += 1
-        if index == len(block):
-            raise ValueError(f'{port}: {kind} {edge}_constraint values without an end')
-        values = block[start:index + 1]
-        index += 1
-        if delta:
-            out.extend(shift_values(values, delta))
-            applied.append((check, edge, delta))
-        else:
-            out.extend(values)
-    return out, related[0], kind, applied
-
-
-def edit(text, changes, arcs):
-    lines = text.split('\n')
-    out = []
-    done = {}
-    pin = None
-    depth = 0
-    pin_depth = None
-    index = 0
-    while index < len(lines):
-        line = lines[index]
-        stripped = line.strip()
-        match = re.fullmatch(r'pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', stripped)
-        if match and match.group(1) in changes:
-            pin = match.group(1)
-            pin_depth = depth
-            done[pin] = {'clocks': set(), 'applied': []}
-        if pin and re.fullmatch(r'timing\s*\(\s*\)\s*\{', stripped):
-            block = [line]
-            level = 1
-            index += 1
-            while index < len(lines) and level:
-                block.append(lines[index])
-                level += lines[index].count('{') - lines[index].count('}')
-                index += 1
-            if level:
-                raise ValueError(f'{pin}: a timing group without an end')
-            edited, related, kind, applied = edit_timing(block, changes[pin], pin)
-            if applied:
-                done[pin]['clocks'].add((related, kind.split('_', 1)[1]))
-                done[pin]['applied'].extend(applied)
-                indent = re.match(r'\s*', line).group(0)
-                parts = ', '.join(f'{check} {edge} {delta:+.2f} ps' for check, edge, delta in applied)
-                out.append(f'{indent}/* raised by make views for the paths through {"; ".join(arcs)}, '
-                           f'which the model writer leaves out: {parts} */')
-            out.extend(edited)
-            continue
-        depth += line.count('{') - line.count('}')
-        if pin and depth == pin_depth:
-            pin = None
-        out.append(line)
-        index += 1
-    for port, deltas in changes.items():
-        if port not in done:
-            raise ValueError(f'{port}: no such pin in the model')
-        applied = {(check, edge) for check, edge, _ in done[port]['applied']}
-        missing = set(deltas) - applied
-        if missing:
-            raise ValueError(f'{port}: the model has no constraint for {", ".join(" ".join(item) for item in sorted(missing))}')
-        if len(done[port]['clocks']) > 1:
-            raise ValueError(f'{port}: constraints against {len(done[port]["clocks"])} clock edges; the change cannot be placed')
-    return '\n'.join(out), done
+        raised = []
+        for edge in ('rise', 'fall'):
+            delta = deltas.get((check, edge))
+            if delta:
+                try:
+                    block = shift_tables(block, [f'{edge}_constraint'], lambda value, delta=delta: rounded(value + delta))
+                except ValueError as error:
+                    raise ValueError(f'{port}: {kinds[0]}: {error}') from None
+                raised.append((check, edge, delta))
+        if raised:
+            clocks.add((related[0], kinds[0].split('_', 1)[1]))
+            applied = raised + applied
+            note = (f'      /* raised by make views for the paths through {"; ".join(arcs)}, '
+                    f'which the model writer leaves out: {describe(raised)} */\n')
+            body = body[:group.start()] + note + block + body[group.end():]
+    missing = set(deltas) - {(check, edge) for check, edge, _ in applied}
+    if missing:
+        raise ValueError(f'{port}: the model has no constraint for {", ".join(" ".join(item) for item in sorted(missing))}')
+    if len(clocks) > 1:
+        raise ValueError(f'{port}: constraints against {len(clocks)} clock edges; the change cannot be placed')
+    return text[:start] + body + text[end:], applied
 
 
 def main():
@@ -183,14 +124,16 @@ def main():
         if not changes:
             print(f'model_o2o: {Path(args.lib).name}: no input changes without the output-to-output arcs')
             return 0
-        text, done = edit(Path(args.lib).read_text(), changes, arcs)
+        text = Path(args.lib).read_text()
+        done = {}
+        for port, deltas in changes.items():
+            text, done[port] = edit_pin(text, port, deltas, arcs)
     except (OSError, ValueError) as error:
         print(f'model_o2o: {error}', file=sys.stderr)
         return 1
     Path(args.lib).write_text(text)
-    for port, record in done.items():
-        parts = ', '.join(f'{check} {edge} {delta:+.2f} ps' for check, edge, delta in record['applied'])
-        print(f'model_o2o: {Path(args.lib).name}: {port} raised ({parts})')
+    for port, applied in done.items():
+        print(f'model_o2o: {Path(args.lib).name}: {port} raised ({describe(applied)})')
     return 0
 
 

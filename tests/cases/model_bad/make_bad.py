@@ -7,33 +7,21 @@ Four edits, each of which the model check must see (expected_failures.txt):
   nd_out[100]    clock-to-output delay 30 ps shorter, in the late and the early tables
   flt_valid      clock-to-output arcs removed: the model has no delay for a port that the netlist times
 """
-import re
 import sys
 from pathlib import Path
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parents[3] / 'scripts'))
+from liberty_text import pin_span, shift_tables, timing_groups  # noqa: E402
 
 SHIFT_PS = 30.0
 
 
-def pin_span(text, name):
-    start = text.index(f'\n    pin("{name}") {{\n') + 1
-    end = text.index('\n    }\n', start) + len('\n    }\n')
-    return start, end
-
-
-def timing_groups(body):
-    return list(re.finditer(r'      timing\(\) \{\n.*?\n      \}\n', body, re.S))
-
-
 def shifted(group, tables, delta):
-    def table(found):
-        values = re.sub(r'-?\d+(?:\.\d+)?(?:e-?\d+)?',
-                        lambda number: f'{float(number.group(0)) + delta:g}', found.group(2))
-        return found.group(1) + values
-    pattern = rf'((?:{"|".join(tables)})\(\w+\) \{{\s*values\()([^;]*)'
-    edited, count = re.subn(pattern, table, group)
-    if not count:
-        sys.exit(f'make_bad: no {tables} tables to edit')
-    return edited
+    try:
+        return shift_tables(group, tables, lambda value: f'{value + delta:g}')
+    except ValueError as error:
+        sys.exit(f'make_bad: {error}')
 
 
 def edit_pin(text, name, edit):
