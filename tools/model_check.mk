@@ -73,7 +73,7 @@ model-check: $(MODEL_CHECK_INPUTS)
 # every expected port, with a figure that the edit moved from the built model's beyond the tolerance
 MODEL_CHECK_BAD := tests/cases/model_bad
 MODEL_CHECK_BAD_DIR := $(MODEL_CHECK_DIR)/bad
-model-check-test: $(MODEL_CHECK_INPUTS) $(MODEL_CHECK_BAD)/make_bad.py $(MODEL_CHECK_BAD)/expected_failures.txt
+model-check-test: $(MODEL_CHECK_INPUTS) $(MODEL_CHECK_BAD)/make_bad.py scripts/liberty_text.py $(MODEL_CHECK_BAD)/expected_failures.txt
 	@mkdir -p $(MODEL_CHECK_BAD_DIR)
 	@python3 $(MODEL_CHECK_BAD)/make_bad.py $(MODEL_CHECK_VIEWS)/$(TOP)_func_ss.lib $(MODEL_CHECK_BAD_DIR)/$(TOP)_func_ss.lib
 	@$(call model_check_netlist,func,ss,$(MODEL_CHECK_BAD_DIR)/func_ss) && \

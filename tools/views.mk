@@ -5,7 +5,7 @@
 VIEWS_DIR := $(BUILD)/views
 VIEW_LAYOUT := $(FLOW_DIR)/6_final
 VIEW_INPUTS := $(VIEW_LAYOUT).odb $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/settings.tcl scripts/corner_libraries.tcl \
-	scripts/model_o2o.py /opt/signoff/sdc.tcl
+	scripts/model_o2o.py scripts/liberty_text.py /opt/signoff/sdc.tcl
 VIEW_MODES := func shift
 VIEW_CORNERS := ss ff
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
