@@ -150,6 +150,16 @@ begin
   return exists s: slot_id do isundefined(slot[s]) endexists;
 end;
 
+procedure start_walk(r: request_id; w: walker_id);
+begin
+  request[r].state := WALK;
+  request[r].walker := w;
+  walker[w].state := WALKING;
+  walker[w].page := request[r].page;
+  walker[w].member[r] := true;
+  walker[w].stale := false;
+end;
+
 function fabric_busy(): boolean;
 begin
   return fabric_req | ack_seen | active_seen;
@@ -373,12 +383,7 @@ ruleset r: request_id; w: walker_id do
     & !exists v: walker_id do walker[v].state = WALKING & walker[v].page = request[r].page endexists
   ==>
   begin
-    request[r].state := WALK;
-    request[r].walker := w;
-    walker[w].state := WALKING;
-    walker[w].page := request[r].page;
-    walker[w].member[r] := true;
-    walker[w].stale := false;
+    start_walk(r, w);
   end;
 
   -- a resumed request keeps the slot it left and starts a walk of its own ahead of misses
@@ -386,12 +391,7 @@ ruleset r: request_id; w: walker_id do
     request[r].state = RESUMED & first_free_walker(w) & !hold
   ==>
   begin
-    request[r].state := WALK;
-    request[r].walker := w;
-    walker[w].state := WALKING;
-    walker[w].page := request[r].page;
-    walker[w].member[r] := true;
-    walker[w].stale := false;
+    start_walk(r, w);
   end;
 
   rule "walk result returned"
