@@ -9,12 +9,13 @@ side by side under the release bars on 7 cores each (7,185 s), and then the
 project's own checks. It ended with exit 0 after 133 minutes. The excerpts
 below are copied from the command's output and its report.json.
 
-The functional workload, the command's own lines without its notes:
+The functional workload, the command's own lines without its notes (the lock
+line is paraphrased, since it names the reference copy's path):
 
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no reference copy of the locked limits beside the checkout, so nothing was compared)
    PASS  rebuilt      11 of 11 items passed, 13 s
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 54 s
