@@ -46,3 +46,4 @@ ci_1_0,2026-12-26,6baabd3,ci,,,,,,,,clean clone of v1.0 (6baabd3): .ci/run with 
 model_o2o_slew,2026-12-26,31ee4cf,views,,,,,,,,one-off netlist session (func FF, the model check's boundary) with set_input_transition 0 to 160 ps on axi_arready: the raised setup tables within 0.03 ps of the netlist at every input slew (clock slew 0); clock-slew axis and SS not compared
 model_o2o_cause,2026-12-26,2f7802e,views,,,,,,,,one-off netlist sessions (func and shift at SS and FF; the model check's boundary) with the FAx1 CON to SN arcs disabled: axi_arready's setup slack became exactly the model's (FF 915.28/917.75 ps against 911.92/911.90 with the arcs); no other input changed; the router's model writer unchanged by sta_dynamic_loop_breaking or a second scene
 model_sta_standin,2026-12-26,2f7802e,views,,,,,,,,failed: OpenSTA's write_timing_model (func FF, 3 min) wrote scalar constraints; the model check failed every port (input setup up to 23.6 ps, hold 25.5 ps, outputs up to 28.8 ps); not looked into further, not used
+ci_review,2026-12-26,29c59e6,ci,,,,,,,,clean clone of 29c59e6 (after the shared model-text edits): .ci/run with an empty HOME passed in 595 s
