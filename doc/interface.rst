@@ -358,6 +358,39 @@ its own fault record, so software sees the page again.
 Resumed requests and new misses to the same page may walk at the same time; the
 order in which they are answered is free.
 
+Release 1.1 adds ``ABORT_CTX(ctx)``, which removes every parked request of that
+context, whatever its VPN, and answers each with status ABORTED on its own port,
+exactly as ``ABORT`` does. Requests of other contexts stay parked. It reads every
+slot once, as ``ABORT`` does, and stalls in the same way while a port's response
+path is full. A request of the context that is parked after the scan has passed
+its slot stays parked and is announced by its own fault record. This includes a
+miss of the context that waited for a replay slot and starts its walk because the
+scan freed one, so on a full queue at least one such record must be expected.
+FAULT_STATUS counts parked requests as before, so its count falls by the number
+of requests aborted. In release 1.0 operation 6 is accepted and does nothing.
+
+Context teardown
+~~~~~~~~~~~~~~~~
+
+From release 1.1 software tears a context down in this order:
+
+1. Stop the traversal of the context, so that no new request of it is offered.
+2. Write ABORT_CTX for the context.
+3. Write ABORT_CTX again for every fault record of the context that arrives
+   after step 2 started.
+4. Wait until the traversal unit has received a response for every request of
+   the context.
+5. Write INV_CTX for the context, and reuse the context number only once it has
+   finished.
+
+A request left parked by step 2 would otherwise stay parked until the context
+number is reused, and be resumed under the next owner with that owner's
+translation. INV_CTX must come after the last response, not before ABORT_CTX:
+a miss of the context that waits for a walker or a replay slot holds no
+translation and is not waited for by an invalidation, so it can walk after an
+early INV_CTX has finished and fill the micro-TLB and main TLB with the old
+owner's translation, which the next owner would then hit.
+
 Main TLB and micro-TLBs
 -----------------------
 
@@ -461,9 +494,11 @@ write that is refused gets the two-cycle ERROR response.
      - [6:0] parked requests (0 to 64), [8] replay queue full, [31:16] fault
        records sent since the core reset, modulo 65536
 
-Operations: 1 INV_ALL, 2 INV_CTX, 3 INV_PAGE, 4 RESUME, 5 ABORT; other codes
-are accepted and do nothing. A write to TBASE n is also carried to the core as a
-command and makes the block busy.
+Operations: 1 INV_ALL, 2 INV_CTX, 3 INV_PAGE, 4 RESUME, 5 ABORT, and from
+release 1.1 6 ABORT_CTX, which reads the context and not CMD_VPN. Other codes (0
+and 7, and 6 in release 1.0) are accepted and do nothing. BUSY, the ERROR
+refusal, CORE_RESET and CMD_LOST behave alike for every operation. A write to
+TBASE n is also carried to the core as a command and makes the block busy.
 
 A write to TBASE or CMD is refused with ERROR while BUSY is 1 or while
 CORE_RESET is 1. BUSY rises in the data phase of an accepted write and falls when
