@@ -6,9 +6,10 @@ Murphi models in ``model/``. They are explicit-state models at the smallest size
 where requests collide, and ``make model`` generates, compiles and runs them
 with Rumur. Each model holds the rules of the interface specification (sections
 Fault record, Replay queue, Invalidation, and Clocks and resets) and the unit
-sequence that implements them. The rules that the models made necessary are
-listed under Rules settled by the models below, and the specification and the
-RTL must hold them.
+sequence that implements them, and the message model also holds the section
+Context teardown. The rules that the models made necessary are listed under
+Rules settled by the models below, and the specification and the RTL must hold
+them.
 
 Message model
 -------------
@@ -35,8 +36,12 @@ the run with an error.
      - 1 (2 in the run with one walker and two slots)
    * - Page table changes
      - each page can be made resident once and remapped once in all
+   * - Contexts
+     - 2 in the teardown runs, each owning the page of its own number, with one
+       teardown and one reuse of the number (1 in the other runs)
    * - Commands
-     - INV_PAGE, RESUME and ABORT, one at a time through the command crossing
+     - INV_PAGE, RESUME and ABORT, and INV_CTX and ABORT_CTX in the teardown
+       runs, one at a time through the command crossing
    * - Resets
      - one core reset and one fabric reset, each in its own run
 
@@ -67,6 +72,48 @@ The model checks these properties:
 
 Because a core reset can always end the progress property by losing every
 request, the progress property is also checked in a run without resets.
+
+Context teardown
+~~~~~~~~~~~~~~~~
+
+The teardown runs add the context commands of release 1.1. ABORT_CTX reads the
+replay slots as ABORT does and removes every parked request of its context,
+whatever the page. INV_CTX runs the invalidation sequence of INV_PAGE on the
+page of its context. A fault record names its context through its page. Large
+pages are left out, because a large page would span both contexts.
+
+Software tears one context down in this order:
+
+1. It stops the traffic of the context. No request of the context is accepted
+   and its page is neither made resident nor remapped. A RESUME or ABORT still
+   owed for the context is dropped.
+2. It writes ABORT_CTX. A fault record of the context taken before this write
+   needs nothing, because the scan will find the request parked. Every record
+   of the context taken after the write costs one more ABORT_CTX.
+3. Once the traversal unit has taken a response for every request of the
+   context and no ABORT_CTX is owed, it writes INV_CTX.
+4. When INV_CTX has finished, the number is reused. The next owner maps the
+   page to the other version, writes no invalidation of its own and may send
+   requests at once.
+
+The first order of the teardown, with INV_CTX before ABORT_CTX, is kept as the
+earlier rule ``INV_CTX_BEFORE_ABORT_CTX``. Its counterexample moved INV_CTX to
+the end in the interface specification, section Context teardown.
+
+The other context is served as before, and its RESUME and ABORT commands
+interleave with the teardown. The properties above are checked unchanged. The
+reuse counts as a remap whose invalidation has already been acknowledged, so the
+data property finds any micro-TLB entry, bank entry, walk result or fill that
+still holds the old owner's translation. A request of the context that stays
+parked fails the progress property.
+
+With one slot the runs reach the case of a full replay queue given in the
+interface specification, section Replay queue. The slot holds a parked request
+of the context and a miss of the context waits for a slot. ABORT_CTX frees the
+slot. The miss walks, faults and parks after the scan has passed, so it stays
+parked until its own record has been taken and the next ABORT_CTX answers it.
+The run ``messages_late_park`` (``FIND_LATE_PARK``) stops at that answer, and
+its trace gives the sequence for a directed test.
 
 Pipeline model
 --------------
@@ -169,13 +216,25 @@ Rules settled by the models
    * - A core reset while BUSY is 1 sets CMD_LOST, also for a command that had
        finished but whose acknowledge had not yet crossed.
      - The reset has removed the command's effects in any case.
+   * - Software writes ABORT_CTX again for every fault record of the context
+       that it takes after its first ABORT_CTX was written.
+     - A request of the context that parks after the scan has passed its slot,
+       such as a miss that waited for the slot the scan freed, is otherwise
+       never answered.
+   * - INV_CTX is written after the last ABORT_CTX, once the traversal unit has
+       taken a response for every request of the context, and the number is
+       reused only after INV_CTX has finished.
+     - A miss of the context that waits for a walker or a slot during an
+       earlier INV_CTX walks after it and fills the micro-TLB and the main TLB
+       with the old owner's translation, which the next owner then hits.
 
 Counterexamples
 ---------------
 
 Each earlier rule is kept in the models behind a constant, and ``make model``
 runs it and requires the failure below, so the counterexample stays
-reproducible. Each one is also a directed test of the testbench.
+reproducible. Each one is also a directed test of the testbench, except the
+two of ABORT_CTX, which have none yet.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +273,16 @@ reproducible. Each one is also a directed test of the testbench.
    * - A fill keeps the other entries of its page (``FILL_KEEPS_SAME_PAGE``)
      - Two misses of one page with a remap between their walks leave two
        translations of the page in the micro-TLB.
+   * - ABORT_CTX written once, later records of the context ignored
+       (``SINGLE_ABORT_CTX``)
+     - Lost request. A request of the context is still in the bank or in a walk
+       when ABORT_CTX scans. It faults and parks after the scan, its record is
+       taken, and nothing answers it.
+   * - INV_CTX written before ABORT_CTX and not after the last response
+       (``INV_CTX_BEFORE_ABORT_CTX``)
+     - Old translation after reuse. A miss of the context waits for the held
+       walk start during INV_CTX, walks when the sweep ends and fills the
+       micro-TLB. The entry is still there when the number is reused.
 
 Without the fill-flag rule at E2, the ``WAIT_BEHIND_BLOCKED_MISS`` run also
 found that a lookup in E2 at inv_start filled the micro-TLB with the old
@@ -228,10 +297,12 @@ the counterexample stays reproducible.
 Runs
 ----
 
-The models run with two threads (run model_r3). Times are the checker's own,
-without generation and compilation. A run that stops at a counterexample
-reports the states it had explored by then, which varies with thread
-scheduling.
+The models run with two threads. The rows below come from one run of ``make
+model`` on the release 1.1 model, which gave the state counts of run model_r3
+for every earlier run that explores the whole state space. Times are the
+checker's own, without generation and compilation. A run that stops at a
+counterexample reports the states it had explored by then, which varies with
+thread scheduling.
 
 .. list-table::
    :header-rows: 1
@@ -244,46 +315,71 @@ scheduling.
    * - ``messages``
      - 2 walkers, 1 slot, no reset
      - 1,375,090
-     - 43
+     - 48
      - no error
    * - ``messages_two_slots``
      - 1 walker, 2 slots, no reset
      - 4,873,116
-     - 126
+     - 130
      - no error
    * - ``messages_core_reset``
      - 1 walker, core reset
      - 946,122
-     - 24
+     - 27
      - no error
    * - ``messages_fabric_reset``
      - 1 walker, fabric reset
      - 2,448,518
-     - 72
+     - 83
      - no error
+   * - ``messages_abort_ctx``
+     - 1 walker, 1 slot, teardown and reuse, no reset
+     - 2,365,589
+     - 63
+     - no error
+   * - ``messages_abort_ctx_two_slots``
+     - 1 walker, 2 slots, teardown and reuse, no remap, no reset
+     - 4,393,227
+     - 129
+     - no error
+   * - ``messages_late_park``
+     - as ``messages_abort_ctx``, stops at the late park
+     - 659,089
+     - 9
+     - late park answered by a repeated ABORT_CTX, as required
    * - ``messages_wait_faulted``
      - 1 walker, earlier drain rule, no reservation
      - 389,678
-     - 9
+     - 10
      - progress violated, as required
    * - ``messages_record_first``
      - 1 walker, record before parking
      - 383,684
-     - 13
+     - 15
      - progress violated, as required
    * - ``messages_single_probe``
      - 1 walker, one-set probe
-     - 36,195
+     - 36,469
      - 0
      - data invariant failed, as required
    * - ``messages_fill_keeps``
      - 1 walker, fill keeps the page's other entries
-     - 43,274
+     - 37,480
      - 0
      - micro-TLB invariant failed, as required
+   * - ``messages_single_abort_ctx``
+     - 1 walker, ABORT_CTX written once
+     - 2,237,247
+     - 70
+     - progress violated, as required
+   * - ``messages_inv_ctx_first``
+     - 1 walker, INV_CTX before ABORT_CTX
+     - 758,617
+     - 11
+     - data invariant failed after reuse, as required
    * - ``messages_short_reset``
      - 1 walker, short fabric reset
-     - 993
+     - 522
      - 0
      - command overlap, as required
    * - ``pipeline``
@@ -294,37 +390,43 @@ scheduling.
    * - ``pipeline_two_slots``
      - current rules, 2 IDs, 2 slots
      - 3,353,492
-     - 97
+     - 92
      - no error
    * - ``pipeline_ready_drop``
      - one-cycle ``req_ready`` drop
-     - 25,286
-     - 0
+     - 25,843
+     - 1
      - starvation bound failed, as required
    * - ``pipeline_blocked_miss``
      - refused miss counted as busy
      - 854,598
-     - 26
+     - 27
      - progress violated, as required
    * - ``pipeline_input_register``
      - input register counted as busy
      - 867,414
-     - 27
+     - 25
      - progress violated, as required
 
-``make model`` takes about 10 minutes with generation and compilation. Each
+``make model`` takes about 16 minutes with generation and compilation. Each
 run fails if one of its settings does not change the model file. Two walkers
-with two slots did not finish: the run passed 13 million states in 300 s.
+with two slots did not finish: the run passed 13 million states in 300 s. Two
+teardown runs were tried and left out for the same reason, each while the
+other ran beside it. With two walkers and one slot the run found no error but
+took 374 s for 10,953,179 states, and with one walker, two slots and a remap it
+passed 22 million states in 400 s and was stopped.
 
 What the models leave out
 -------------------------
 
-Both models hold one context, one traversal port and the INV_PAGE command only.
-INV_ALL and INV_CTX remove a superset of the entries of INV_PAGE through the
-same sequence and are not run separately. The walk cache is left out, and table
-descriptors are fixed, so a remap changes only a leaf. Misaligned requests,
-BUS_ERROR walks, TBASE writes, the status crossing (FAULT_STATUS), replacement
-within a set and the reset sweep after a core reset are not modelled.
+Both models hold one traversal port. The pipeline model holds one context and
+the INV_PAGE command only, and the message model adds a second context, INV_CTX
+and ABORT_CTX in its teardown runs. INV_ALL removes a superset of the entries of
+INV_PAGE through the same sequence and is not run separately. The walk cache is
+left out, and table descriptors are fixed, so a remap changes only a leaf.
+Misaligned requests, BUS_ERROR walks, TBASE writes, the status crossing
+(FAULT_STATUS), replacement within a set and the reset sweep after a core reset
+are not modelled.
 
 The message model takes every miss that waits for a walker without limit, so
 back-pressure from a full miss table is checked only in the pipeline model. It
@@ -334,6 +436,18 @@ Clocks and resets section guarantee. The run with two walkers has no reset and
 one slot, so two walks overlap only at a hand-over, and the reset runs have one
 walker. With one slot the reservation admits no join, so joins are checked only
 in the runs with two slots.
+
+In the teardown runs each context owns one page, so ABORT_CTX removes exactly
+the requests that an ABORT of that page would, and its match on the context
+alone across several VPNs is not exercised. The runs have one walker, no resets
+and no large pages, and the run with two slots has no remap. One context is torn
+down and reused once in a run. Software never reuses the number before the last
+response, so a request of the old owner resumed by the next owner cannot occur
+in the model. Other ways of meeting the INV_CTX rule, such as an INV_CTX written
+by the next owner after its TBASE write, are not modelled. The stall of a scan
+on a full response path and the FAULT_STATUS count are left out, and the
+pipeline model has no context commands, so the order within a cycle of a park
+and the scan's read of the same slot is not checked.
 
 The pipeline model has no resets and no command crossing (a command written is
 seen on the next edge), one walker, one bank with a set for each page, no large

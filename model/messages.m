@@ -6,6 +6,7 @@ const
   CORE_RESETS: 1;
   FABRIC_RESETS: 1;
   REMAPS: 1;
+  TEARDOWNS: 0;
 
   -- earlier rules, each kept to reproduce its counterexample
   WAIT_FOR_FAULTED_WALKS: false;
@@ -14,6 +15,12 @@ const
   SHORT_FABRIC_RESET: false;
   UNRESERVED_SLOTS: false;
   FILL_KEEPS_SAME_PAGE: false;
+  SINGLE_ABORT_CTX: false;
+  INV_CTX_BEFORE_ABORT_CTX: false;
+
+  -- stops the run when a repeated ABORT_CTX answers a miss that waited for the slot an
+  -- earlier ABORT_CTX freed, after the miss's own record
+  FIND_LATE_PARK: false;
 
 type
   request_id: scalarset(REQUESTS);
@@ -22,8 +29,13 @@ type
   slot_id: 0..SLOTS-1;
   version_t: 0..1;
 
+  -- each context owns the page of its own number
+  context_id: 0..PAGES-1;
+
   status_t: enum { OK, ABORTED };
-  operation_t: enum { INV_PAGE, RESUME, ABORT };
+  operation_t: enum { INV_PAGE, RESUME, ABORT, INV_CTX, ABORT_CTX };
+  phase_t: enum { LIVE, STOPPED, ABORTING };
+  late_step: enum { NOT_SEEN, SLOT_FREED, PARKED_LATE, RECORD_SENT, RECORD_TAKEN };
 
   request_state: enum { IDLE, PORT, BANK_INPUT, BANK_RETURN, MISS, RESUMED, WALK, PARKED, RESPONSE, DONE, LOST };
 
@@ -100,11 +112,22 @@ var
   software_waiting: boolean;
   executed: 0..2;
 
+  phase: array[context_id] of phase_t;
+  abort_owed: array[context_id] of boolean;
+  invalidated: array[context_id] of boolean;
+  teardowns: 0..TEARDOWNS;
+  late_park: late_step;
+
 function mapping(p: page_id): page_id;
 begin
   if large then
     return 0;
   endif;
+  return p;
+end;
+
+function owner(p: page_id): context_id;
+begin
   return p;
 end;
 
@@ -163,6 +186,40 @@ end;
 function fabric_busy(): boolean;
 begin
   return fabric_req | ack_seen | active_seen;
+end;
+
+-- every request of the context has been taken by the traversal unit
+function answered(c: context_id): boolean;
+begin
+  for r: request_id do
+    if request[r].state != IDLE & request[r].state != DONE & request[r].state != LOST then
+      if owner(request[r].page) = c then
+        return false;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- the context commands carry the context in place of the page
+function command_due(o: operation_t; p: page_id): boolean;
+begin
+  switch o
+  case INV_PAGE:
+    return dirty[mapping(p)];
+  case RESUME, ABORT:
+    return pending[p];
+  case INV_CTX:
+    if invalidated[p] then
+      return false;
+    elsif INV_CTX_BEFORE_ABORT_CTX then
+      return phase[p] = STOPPED;
+    else
+      return phase[p] = ABORTING & !abort_owed[p] & answered(p);
+    endif;
+  else
+    return (phase[p] = STOPPED & (INV_CTX_BEFORE_ABORT_CTX -> invalidated[p])) | abort_owed[p];
+  endswitch;
 end;
 
 function walker_busy(w: walker_id): boolean;
@@ -244,10 +301,11 @@ end;
 -- initial page tables
 ruleset l: boolean; r0: boolean; r1: boolean do
 startstate "reset"
-  large := l;
+  -- a large page would span both contexts, so the teardown runs map 4 KiB pages only
+  large := l & TEARDOWNS = 0;
   resident[0] := r0;
   resident[1] := r1;
-  if l then
+  if large then
     undefine resident[1];
   endif;
   for p: page_id do
@@ -280,13 +338,20 @@ startstate "reset"
   req_seen := false;
   software_waiting := false;
   executed := 0;
+  for c: context_id do
+    phase[c] := LIVE;
+    abort_owed[c] := false;
+    invalidated[c] := false;
+  endfor;
+  teardowns := TEARDOWNS;
+  late_park := NOT_SEEN;
 endstartstate;
 endruleset;
 
 -- traversal port and micro-TLB
 ruleset r: request_id; p: page_id do
   rule "request accepted"
-    request[r].state = IDLE & !core_in_reset
+    request[r].state = IDLE & !core_in_reset & phase[owner(p)] = LIVE
   ==>
   begin
     request[r].page := p;
@@ -416,6 +481,9 @@ ruleset r: request_id; w: walker_id; s: slot_id do
     if request[r].state != WALK | request[r].walker != w then
       error "park for a request that is not waiting on this walk";
     endif;
+    if FIND_LATE_PARK & late_park = SLOT_FREED then
+      late_park := PARKED_LATE;
+    endif;
     slot[s] := r;
     walker[w].unrecorded := true;
     undefine request[r].walker;
@@ -473,6 +541,9 @@ ruleset w: walker_id do
        & (!members(w) | (UNRESERVED_SLOTS & !free_slot())))
   ==>
   begin
+    if FIND_LATE_PARK & late_park = PARKED_LATE then
+      late_park := RECORD_SENT;
+    endif;
     fault_valid := true;
     fault_page := walker[w].page;
     walker[w].recorded := true;
@@ -489,25 +560,38 @@ ruleset w: walker_id do
 endruleset;
 
 -- software
+
+-- a record of a context being torn down before its first ABORT_CTX needs nothing, because
+-- that scan will find the request parked
 rule "fault record taken"
   fault_valid
 ==>
 begin
-  pending[fault_page] := true;
+  switch phase[owner(fault_page)]
+  case LIVE:
+    pending[fault_page] := true;
+  case ABORTING:
+    if !SINGLE_ABORT_CTX then
+      abort_owed[owner(fault_page)] := true;
+    endif;
+    if FIND_LATE_PARK & late_park = RECORD_SENT then
+      late_park := RECORD_TAKEN;
+    endif;
+  endswitch;
   fault_valid := false;
   undefine fault_page;
 end;
 
 ruleset m: page_id do
   rule "page made resident"
-    (m = 0 | !large) & !resident[m]
+    (m = 0 | !large) & !resident[m] & phase[owner(m)] = LIVE
   ==>
   begin
     resident[m] := true;
   end;
 
   rule "page remapped"
-    (m = 0 | !large) & resident[m] & remaps > 0
+    (m = 0 | !large) & resident[m] & remaps > 0 & phase[owner(m)] = LIVE
   ==>
   begin
     current[m] := 1 - current[m];
@@ -519,16 +603,21 @@ endruleset;
 ruleset p: page_id; o: operation_t do
   rule "command written"
     !software_waiting & !fabric_busy() & !core_reset_seen & !fabric_in_reset
-    & (o = INV_PAGE -> dirty[mapping(p)])
-    & (o != INV_PAGE -> pending[p])
+    & command_due(o, p)
   ==>
   begin
     if core_active | core_ack | (req_seen & !core_in_reset) then
       error "new command overlaps the previous one";
     endif;
-    if o != INV_PAGE then
+    switch o
+    case RESUME, ABORT:
       pending[p] := false;
-    endif;
+    case INV_CTX:
+      invalidated[p] := true;
+    case ABORT_CTX:
+      phase[p] := ABORTING;
+      abort_owed[p] := false;
+    endswitch;
     fabric_req := true;
     fabric_op := o;
     fabric_page := p;
@@ -548,6 +637,28 @@ begin
   endif;
   software_waiting := false;
 end;
+
+-- context teardown
+ruleset c: context_id do
+  rule "context traffic stopped"
+    phase[c] = LIVE & teardowns > 0
+  ==>
+  begin
+    phase[c] := STOPPED;
+    pending[c] := false;
+    teardowns := teardowns - 1;
+  end;
+
+  -- the next owner maps the page elsewhere and writes no invalidation of its own
+  rule "context reused"
+    phase[c] = ABORTING & !abort_owed[c] & invalidated[c] & !software_waiting & answered(c)
+  ==>
+  begin
+    phase[c] := LIVE;
+    invalidated[c] := false;
+    current[c] := 1 - current[c];
+  end;
+endruleset;
 
 -- command crossing
 rule "core samples req"
@@ -597,7 +708,7 @@ begin
   core_op := fabric_op;
   core_page := fabric_page;
   position := 0;
-  if fabric_op = INV_PAGE then
+  if fabric_op = INV_PAGE | fabric_op = INV_CTX then
     for v: version_t do
       micro[mapping(fabric_page)][v] := false;
     endfor;
@@ -651,7 +762,7 @@ end;
 rule "scan slot"
   step = SCAN & position < SLOTS
 ==>
-var s: slot_id; r: request_id;
+var s: slot_id; r: request_id; match: boolean;
 begin
   s := position;
   if !isundefined(slot[s]) then
@@ -659,7 +770,21 @@ begin
     if request[r].state != PARKED then
       error "slot holds a request that is not parked";
     endif;
-    if request[r].page = core_page then
+    if core_op = ABORT_CTX then
+      match := owner(request[r].page) = core_page;
+    else
+      match := request[r].page = core_page;
+    endif;
+    if match then
+      if FIND_LATE_PARK & late_park = RECORD_TAKEN then
+        error "miss that waited for the freed slot parked late and aborted by a repeated ABORT_CTX";
+      endif;
+      if FIND_LATE_PARK & core_op = ABORT_CTX & reserved() >= SLOTS
+         & exists m: request_id do
+             request[m].state = MISS & owner(request[m].page) = core_page
+           endexists then
+        late_park := SLOT_FREED;
+      endif;
       undefine slot[s];
       if core_op = RESUME then
         request[r].state := RESUMED;
@@ -721,8 +846,17 @@ rule "fabric reset"
   !fabric_in_reset & fabric_resets > 0
 ==>
 begin
-  if software_waiting & fabric_op != INV_PAGE then
-    pending[fabric_page] := true;
+  if software_waiting then
+    switch fabric_op
+    case RESUME, ABORT:
+      if phase[owner(fabric_page)] = LIVE then
+        pending[fabric_page] := true;
+      endif;
+    case INV_CTX:
+      invalidated[fabric_page] := false;
+    case ABORT_CTX:
+      abort_owed[fabric_page] := true;
+    endswitch;
   endif;
   fabric_req := false;
   cmd_lost := false;
