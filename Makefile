@@ -11,7 +11,6 @@ BUILD := build
 TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACROS := fakeram7_128x64 fakeram_256x64 fakeregfile_64x64
-CONFIG := signoff/sandpiper_tlb.toml
 
 # synthesis
 SYNTH_VT := LVT RVT SLVT
@@ -22,51 +21,89 @@ TRIAL_ENTRIES := 4 8 16
 # layout
 FLOW_SDC := constraints/func.sdc
 
+# release 1.1: context abort, a patch of the 1.0 rtl, bench and reference model, applied to a copy
+ECO := abort_ctx
+ECO_DIR := $(BUILD)/eco/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_DESIGN := eco/$(ECO)/design.json
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_ORIGINALS := $(RTL) $(wildcard rtl/macros/*.v) $(wildcard tb/*.sv) model/tlb_ref_pkg.sv
+
+# the release that the sign-off, the hand-off views and the own checks refer to
+RELEASE ?= 1.1
+CONFIG_1_0 := signoff/sandpiper_tlb.toml
+CONFIG_ECO := signoff/sandpiper_tlb_$(ECO).toml
+ifeq ($(RELEASE),1.0)
+CONFIG := $(CONFIG_1_0)
+RELEASE_DESIGN := design.json
+RELEASE_LAYOUT := $(BUILD)/flow/6_final
+RELEASE_BUILD := $(BUILD)
+RELEASE_VIEWS := views
+else ifeq ($(RELEASE),1.1)
+CONFIG := $(CONFIG_ECO)
+RELEASE_DESIGN := $(ECO_DESIGN)
+RELEASE_LAYOUT := $(ECO_DIR)/layout/3_final
+RELEASE_BUILD := $(ECO_DIR)
+RELEASE_VIEWS := views/$(ECO)
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+
 -include tools/flow.mk
 -include tools/sim.mk
 -include tools/views.mk
 -include tools/model_check.mk
+-include tools/eco.mk
 -include model/model.mk
 
 # sign-off
-.PHONY: signoff-bench signoff-early signoff signoff-shift
+.PHONY: signoff-bench signoff-bench-eco signoff-early signoff signoff-1.0 signoff-shift
 
 # the bench on the RTL, its coverage and the mutants, in a folder of their own
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 signoff-bench:
-	signoff run $(CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG_1_0) -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
+
+signoff-bench-eco: $(ECO_SRC)/applied
+	signoff run $(CONFIG_ECO) -j $(THREADS) --only $(BENCH_CHECKS) --out $(ECO_DIR)/signoff/bench
 
 signoff-early: $(PLACED_DEF)
-	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF)
+	signoff run $(CONFIG_1_0) -j $(THREADS) --early $(PLACED_DEF)
 
-# the release run: the views, then both workloads side by side on half the cores each, recorded in
-# runs/signoff.csv, then the project's own checks of the routed layout: the four-state reset check,
-# clock skew, insertion delay and stagger, the floorplan, scan groups and chains, the hand-off views,
-# and the Liberty models against the netlist. Every part runs; the target fails if any part fails or
-# cannot run. SIGNOFF_FLAGS=--release applies the release bars instead of recording.
+# the release run: the layout of the release (for 1.1 the 1.0 database rebuilt and the ECO on it) and
+# its views, then both workloads side by side on half the cores each, recorded in runs/signoff.csv,
+# then the project's own checks of that layout: the four-state reset check, clock skew, insertion
+# delay and stagger, the floorplan, scan groups and chains, the hand-off views, and the Liberty models
+# against the netlist. Every part runs; the target fails if any part fails or cannot run.
+# SIGNOFF_FLAGS=--release applies the release bars instead of recording. RELEASE=1.0 signs off the
+# 1.0 database with its own configuration (make signoff-1.0).
 SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) / 2 > 1 ? $$(nproc) / 2 : 1 )))
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_OWN := sim-x clock-checks final-check views-check model-check
+SIGNOFF_LOGS := $(RELEASE_BUILD)/signoff
 
-signoff: final views
-	@mkdir -p $(BUILD)/signoff
+signoff: $(RELEASE_LAYOUT).gds views
+	@mkdir -p $(SIGNOFF_LOGS)
 	@start=$$(date +%s); \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/func.log 2>&1 & func_pid=$$!; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D workload=shift > $(BUILD)/signoff/shift.log 2>&1 & shift_pid=$$!; \
-	echo "sign-off: func and shift workloads on $(SIGNOFF_JOBS) cores each (logs in $(BUILD)/signoff)"; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/func.log 2>&1 & func_pid=$$!; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D workload=shift > $(SIGNOFF_LOGS)/shift.log 2>&1 & shift_pid=$$!; \
+	echo "sign-off of release $(RELEASE): func and shift workloads on $(SIGNOFF_JOBS) cores each (logs in $(SIGNOFF_LOGS))"; \
 	wait $$func_pid; func=$$?; wait $$shift_pid; shift=$$?; \
-	for mode in func shift; do echo "== $$mode"; grep -E '^(FAIL|ERROR|OPEN)|^SIGNOFF ' $(BUILD)/signoff/$$mode.log | tail -40; done; \
+	for mode in func shift; do echo "== $$mode"; grep -E '^(FAIL|ERROR|OPEN)|^SIGNOFF ' $(SIGNOFF_LOGS)/$$mode.log | tail -40; done; \
 	echo "sign-off: func exit $$func, shift exit $$shift after $$(( $$(date +%s) - start )) s"; \
-	own=0; $(MAKE) --no-print-directory -k $(SIGNOFF_OWN) || own=1; \
+	own=0; $(MAKE) --no-print-directory -k $(SIGNOFF_OWN) RELEASE=$(RELEASE) || own=1; \
 	echo "own checks: $$([ $$own -eq 0 ] && echo pass || echo FAIL) ($(SIGNOFF_OWN))"; \
-	for mode in func shift; do grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$mode.log || { echo "$$mode: no SIGNOFF PASS"; exit 1; }; done; \
+	for mode in func shift; do grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/$$mode.log || { echo "$$mode: no SIGNOFF PASS"; exit 1; }; done; \
 	test $$func -eq 0 -a $$shift -eq 0 -a $$own -eq 0
 
-.PHONY: final-check
-final-check: $(FLOW_DIR)/6_final.layout.checked
+signoff-1.0:
+	$(MAKE) signoff RELEASE=1.0
 
-signoff-shift: final
+.PHONY: final-check
+final-check: $(RELEASE_LAYOUT).layout.checked
+
+signoff-shift: $(RELEASE_LAYOUT).gds
 	signoff run $(CONFIG) -j $(THREADS) -D workload=shift
 
 # power settings for sign-off, from the floorplan's bump feed points
@@ -94,9 +131,30 @@ model-o2o-test: scripts/model_o2o.py scripts/liberty_text.py
 	done
 	@echo "model correction raises the listed tables and refuses each bad list"
 
+# the patched copy of the sources
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/applied
+
+$(ECO_DIR)/sources.sha256: $(ECO_ORIGINALS) $(ECO_PATCHES) $(ECO_DESIGN) FORCE
+	$(call stamp,$@,$(ECO_ORIGINALS) $(ECO_PATCHES) $(ECO_DESIGN),)
+
+$(ECO_SRC)/applied: $(ECO_DIR)/sources.sha256
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp --parents $(ECO_ORIGINALS) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); \
+		missing = [f for f in d["files"] + d["bench"]["files"] + [d["model"]] if not os.path.isfile(f)]; \
+		sys.exit("missing from the patched copy: " + " ".join(missing) if missing else 0)' $(ECO_DESIGN)
+	@echo "patched copy: $(ECO_SRC) ($(notdir $(ECO_PATCHES)))"
+	@touch $@
+
+$(addprefix $(ECO_SRC)/,$(ECO_ORIGINALS)): $(ECO_SRC)/applied ;
+
 # continuous integration
 .PHONY: ci
-ci: signoff-bench placed-checks equivalence signoff-early floorplan-check floorplan-check-test \
+ci: signoff-bench signoff-bench-eco placed-checks equivalence signoff-early floorplan-check floorplan-check-test \
 	scan-check-test clock-checks-test views-check-test sim-x-test model-o2o-test
 
 .PHONY: clean
