@@ -36,11 +36,11 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_INPUTS := $(RTL) constraints/func.sdc tools/synth.tcl /opt/signoff/sdc.tcl
 SYNTH_SETTINGS = $(GATESYN_VERSION) $(THREADS) $(SYNTH_VT) $(SYNTH_DONT_USE) $(LIBS)
 
-# $(call synthesize,OUTPUT FOLDER,PARAMETERS)
+# $(call synthesize,OUTPUT FOLDER,PARAMETERS[,SOURCES])
 define synthesize
 @echo "synthesis: $(1) $(2)"
 @rm -rf $(1)/stages $(1)/$(TOP).v
-@$(VIEW_ENV) SYNTH_TOP=$(TOP) SYNTH_SOURCES='$(RTL)' SYNTH_SDC=constraints/func.sdc SIGNOFF_SDC_DIR=/opt/signoff \
+@$(VIEW_ENV) SYNTH_TOP=$(TOP) SYNTH_SOURCES='$(or $(3),$(RTL))' SYNTH_SDC=constraints/func.sdc SIGNOFF_SDC_DIR=/opt/signoff \
 	SYNTH_VT='$(SYNTH_VT)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_PARAMETERS='$(2)' SYNTH_THREADS=$(THREADS) SYNTH_OUT=$(1) \
 	$(GATESYN) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
 	|| { grep -E 'ERROR|FLOW-04' $(1)/synth.log | tail -20; exit 1; }
@@ -71,7 +71,8 @@ $(BUILD)/trial/utlb_%/$(TOP).v: $(BUILD)/trial/utlb_%/inputs.sha256
 FLOW_DIR := $(BUILD)/flow
 FLOW_SCRIPTS := flow
 FLOW_STAGE_SCRIPTS := $(wildcard $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl place.tcl cts.tcl shift_hold.tcl route.tcl eco.tcl finish.tcl views.tcl))
-FLOW_SHARED := $(filter-out $(FLOW_STAGE_SCRIPTS),$(wildcard $(FLOW_SCRIPTS)/*.tcl))
+# the release 1.1 stages (eco_*.tcl) run on the 1.0 database and are no input of its stages
+FLOW_SHARED := $(filter-out $(FLOW_STAGE_SCRIPTS) $(FLOW_SCRIPTS)/eco_%.tcl,$(wildcard $(FLOW_SCRIPTS)/*.tcl))
 FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl settings.tcl setup.tcl macros.tcl pdn.tcl pins.tcl scan_swap.tcl)
 PLACE_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,place.tcl settings.tcl setup.tcl scan.tcl)
 FLOORPLAN_DB := $(FLOW_DIR)/1_floorplan.odb
@@ -115,7 +116,7 @@ FINAL_GDS := $(FLOW_DIR)/6_final.gds
 .PHONY: cts route final
 cts: $(CTS_DB)
 route: $(ROUTED_DB)
-final: $(FINAL_GDS) doc/layout.png
+final: $(RELEASE_LAYOUT).gds doc/layout.png
 
 $(FLOW_DIR)/3_cts.sha256: $(PLACED_DB) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SHARED) $(FLOW_SDC) FORCE
 	$(call stamp,$@,$(PLACED_DB) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SHARED) $(FLOW_SDC),$(FLOW_SETTINGS))
@@ -150,16 +151,19 @@ $(ECO_DB) $(FLOW_DIR)/5_eco.def &: $(FLOW_DIR)/5_eco.sha256
 $(FLOW_DIR)/6_final.sha256: $(ECO_DB) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py $(FLOW_SHARED) $(FLOW_SDC) FORCE
 	$(call stamp,$@,$(ECO_DB) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py $(FLOW_SHARED) $(FLOW_SDC),$(FLOW_SETTINGS))
 
+$(FLOW_DIR)/6_final.odb: $(FINAL_DEF) ;
+
 $(FINAL_GDS) $(FINAL_DEF) &: $(FLOW_DIR)/6_final.sha256
 	@rm -f $(FINAL_GDS)
 	$(call run_stage,$(FLOW_SCRIPTS)/finish.tcl,$(ECO_DB),$(FLOW_DIR)/6_final)
 	@test -s $(FINAL_GDS)
 
-# picture of the routed layout, reduced to 64 colours to stay small for the readme
-doc/layout.png: $(FINAL_DEF) $(FLOW_SCRIPTS)/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_IN=$(FINAL_DEF) FLOW_OUT=$(FLOW_DIR)/6_final \
-		openroad -no_init -exit $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_DIR)/6_final.picture.log 2>&1
-	convert $(FLOW_DIR)/6_final.png -colors 64 PNG8:$@
+# picture of the routed layout, reduced to 64 colours to stay small for the readme, without the date
+# chunks, so that a rebuild leaves the committed file as it is
+doc/layout.png: $(RELEASE_LAYOUT).def $(FLOW_SCRIPTS)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_IN=$(RELEASE_LAYOUT).def FLOW_OUT=$(RELEASE_LAYOUT) \
+		openroad -no_init -exit $(FLOW_SCRIPTS)/picture.tcl > $(RELEASE_LAYOUT).picture.log 2>&1
+	convert $(RELEASE_LAYOUT).png -colors 64 -define png:exclude-chunks=date,time PNG8:$@
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 kB"; exit 1; }
 
 # clock measurements on the final layout
@@ -167,18 +171,18 @@ doc/layout.png: $(FINAL_DEF) $(FLOW_SCRIPTS)/picture.tcl
 # corners on extracted parasitics. Each script prints PASS or FAIL a line and exits 1 on a FAIL.
 CLOCK_CHECKS := clock_skew:func stagger:shift
 CLOCK_CORNERS := ss ff
-CLOCK_CHECK_LOGS := $(foreach check,$(CLOCK_CHECKS),$(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/6_final.$(firstword $(subst :, ,$(check))).$(corner).log))
+CLOCK_CHECK_LOGS := $(foreach check,$(CLOCK_CHECKS),$(foreach corner,$(CLOCK_CORNERS),$(RELEASE_LAYOUT).$(firstword $(subst :, ,$(check))).$(corner).log))
 
 .PHONY: clock-checks clock-checks-test
 clock-checks: $(CLOCK_CHECK_LOGS)
 
 CHECK_SHARED := scripts/read_layout.tcl scripts/clock_trace.tcl
 
-$(FLOW_DIR)/6_final.%.log: $(FINAL_DEF) scripts/measure_setup.tcl scripts/corner_libraries.tcl $(CHECK_SHARED) $(wildcard scripts/clock_skew.tcl scripts/stagger.tcl) constraints/func.sdc constraints/shift.sdc
+$(RELEASE_LAYOUT).%.log: $(RELEASE_LAYOUT).def scripts/measure_setup.tcl scripts/corner_libraries.tcl $(CHECK_SHARED) $(wildcard scripts/clock_skew.tcl scripts/stagger.tcl) constraints/func.sdc constraints/shift.sdc
 	@rm -f $@
 	@check=$(basename $*); corner=$(subst .,,$(suffix $*)); \
 	mode=$$(echo '$(CLOCK_CHECKS)' | tr ' ' '\n' | grep "^$$check:" | cut -d: -f2); \
-	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LAYOUT=$(FLOW_DIR)/6_final.odb CHECK_CORNER=$$corner CHECK_SDC=constraints/$$mode.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LAYOUT=$(RELEASE_LAYOUT).odb CHECK_CORNER=$$corner CHECK_SDC=constraints/$$mode.sdc \
 		$(LAYPNR) -threads $(THREADS) -no_splash -log $@.run -exit scripts/$$check.tcl > /dev/null 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL) ' $@.run; test $$status -eq 0 && ! grep -q '^FAIL ' $@.run && mv $@.run $@
 
@@ -219,14 +223,14 @@ FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 .PHONY: floorplan-check floorplan-check-test
 floorplan-check: $(FLOW_DIR)/1_floorplan.layout.checked $(FLOW_DIR)/2_place.layout.checked
 
-$(FLOW_DIR)/%.layout.checked: $(FLOW_DIR)/%.odb $(FLOORPLAN_CHECK) $(CHECK_SHARED) $(FLOW_SCRIPTS)/settings.tcl
+%.layout.checked: %.odb $(FLOORPLAN_CHECK) $(CHECK_SHARED) $(FLOW_SCRIPTS)/settings.tcl
 	@echo "floorplan and scan check: $*"
 	@rm -f $@
-	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LAYOUT=$< CHECK_SCAN_MAP=$(FLOW_DIR)/$*.scan_map.txt \
-		$(LAYPNR) -no_splash -log $(FLOW_DIR)/$*.layout.log \
+	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LAYOUT=$< CHECK_SCAN_MAP=$*.scan_map.txt \
+		$(LAYPNR) -no_splash -log $*.layout.log \
 		-exit $(FLOORPLAN_CHECK) > /dev/null 2>&1; status=$$?; \
-		grep -E '^(FAIL|NA) ' $(FLOW_DIR)/$*.layout.log; \
-		test $$status -eq 0 && ! grep -q '^FAIL ' $(FLOW_DIR)/$*.layout.log
+		grep -E '^(FAIL|NA) ' $*.layout.log; \
+		test $$status -eq 0 && ! grep -q '^FAIL ' $*.layout.log
 	@touch $@
 
 # the check must fail on a layout built to miss every target

@@ -5,8 +5,8 @@
 # check_model.py compares the two port by port. The views are read as they were built: they are named
 # by absolute path, for which views.mk has no rule, so a missing view stops the check instead of
 # rebuilding the layout.
-MODEL_CHECK_DIR := $(BUILD)/model_check
-MODEL_CHECK_VIEWS := $(abspath $(BUILD)/views)
+MODEL_CHECK_DIR := $(RELEASE_BUILD)/model_check
+MODEL_CHECK_VIEWS := $(abspath $(RELEASE_BUILD)/views)
 MODEL_CHECK_MODES := func shift
 MODEL_CHECK_CORNERS := ss ff
 MODEL_CHECK_THREADS := 2

@@ -4,8 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
 
-SIM_DIR := build/sim
-SIM_JSON = python3 -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
+SIM_DESIGN ?= design.json
+SIM_DIR ?= build/sim
+SIM_JSON = python3 -c 'import json, sys; d = json.load(open("$(SIM_DESIGN)")); print(eval(sys.argv[1]))'
 SIM_RTL := $(shell $(SIM_JSON) '" ".join(d["files"])')
 SIM_BENCH := $(shell $(SIM_JSON) '" ".join(d["bench"]["files"])')
 SIM_TOP := $(shell $(SIM_JSON) 'd["bench"]["top"]')
@@ -23,7 +24,7 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --top-module $(SIM_TOP)
 	-DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(THREADS) \
 	-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-$(SIM_DIR)/verilator/bench: $(SIM_SOURCES) design.json
+$(SIM_DIR)/verilator/bench: $(SIM_SOURCES) $(SIM_DESIGN)
 	@mkdir -p $(SIM_DIR)/verilator
 	verilator $(VERILATOR_FLAGS) --Mdir $(SIM_DIR)/verilator -o bench $(SIM_SOURCES) > $(SIM_DIR)/verilator/build.log 2>&1 \
 		|| { grep -m 5 '%Error' $(SIM_DIR)/verilator/build.log; exit 1; }
@@ -52,7 +53,7 @@ sim-run: $(SIM_DIR)/verilator/bench
 # the team's simulator, four-state
 POPPY_FLAGS := --top $(SIM_TOP) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --threads 1 --build-threads $(THREADS) --seed $(SIM_SEED)
 
-$(SIM_DIR)/poppy/files.f: $(SIM_SOURCES) design.json
+$(SIM_DIR)/poppy/files.f: $(SIM_SOURCES) $(SIM_DESIGN)
 	@mkdir -p $(SIM_DIR)/poppy
 	printf '%s\n' $(SIM_SOURCES) > $@
 
@@ -87,7 +88,8 @@ sim-poppy-random: $(SIM_DIR)/poppy/files.f
 
 # the four-state check under a name of its own, for the release run
 .PHONY: sim-x sim-x-test
-sim-x: sim-poppy-x
+sim-x:
+	@$(MAKE) --no-print-directory sim-poppy-x SIM_DESIGN=$(RELEASE_DESIGN) SIM_DIR=$(RELEASE_BUILD)/sim
 
 # the four-state check must fail a design whose port ready register has no reset
 SIM_X_BAD := $(SIM_DIR)/xcheck_bad

@@ -2,8 +2,8 @@
 # Each mode and corner is timed in a session of its own. The functional sessions extract their
 # corner's parasitics, which the shift sessions read, and the first of them also writes the abstract
 # and the netlist.
-VIEWS_DIR := $(BUILD)/views
-VIEW_LAYOUT := $(FLOW_DIR)/6_final
+VIEWS_DIR := $(RELEASE_BUILD)/views
+VIEW_LAYOUT := $(RELEASE_LAYOUT)
 VIEW_INPUTS := $(VIEW_LAYOUT).odb $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/settings.tcl scripts/corner_libraries.tcl \
 	scripts/model_o2o.py scripts/liberty_text.py /opt/signoff/sdc.tcl
 VIEW_MODES := func shift
@@ -48,9 +48,6 @@ $(VIEWS_DIR)/$(TOP)_func_ff.lib $(VIEWS_DIR)/$(TOP)_func_ff.sdc $(VIEWS_DIR)/$(T
 $(VIEWS_DIR)/$(TOP)_shift_%.lib $(VIEWS_DIR)/$(TOP)_shift_%.sdc &: $(VIEW_INPUTS) constraints/shift.sdc $(VIEWS_DIR)/$(TOP)_%.spef
 	$(call view_session,shift,$*)
 
-# the final database comes with the final stage's DEF and GDS
-$(VIEW_LAYOUT).odb: $(FINAL_DEF) ;
-
 $(VIEWS_DIR)/$(TOP).gds: $(VIEW_LAYOUT).odb
 	@mkdir -p $(VIEWS_DIR)
 	cp $(VIEW_LAYOUT).gds $@
@@ -60,15 +57,18 @@ $(VIEWS_DIR)/$(TOP).scan_map.txt: $(VIEW_LAYOUT).layout.checked
 	@mkdir -p $(VIEWS_DIR)
 	{ echo "# $(VIEW_NOTE)"; cat $(VIEW_LAYOUT).scan_map.txt; } > $@
 
-# text views of the release, committed in views/ and compared with each build by the sign-off
-RELEASE_VIEWS := $(VIEW_LIBS) $(VIEW_LIBS:.lib=.sdc) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).pins.txt \
-	$(VIEWS_DIR)/$(TOP).scan_map.txt
+# text views of the release, committed and compared with each build by the sign-off: 1.0's in views/,
+# 1.1's timing models in views/abort_ctx/ beside them, since its abstract, pins and scan map are 1.0's
+VIEW_TEXT := $(VIEW_LIBS) $(VIEW_LIBS:.lib=.sdc)
+ifeq ($(RELEASE),1.0)
+VIEW_TEXT += $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).pins.txt $(VIEWS_DIR)/$(TOP).scan_map.txt
+endif
 
 .PHONY: views-release
-views-release: $(RELEASE_VIEWS)
-	@mkdir -p views
-	cp $(RELEASE_VIEWS) views/
-	@echo "views: $(words $(RELEASE_VIEWS)) text views copied to views/"
+views-release: $(VIEW_TEXT)
+	@mkdir -p $(RELEASE_VIEWS)
+	cp $(VIEW_TEXT) $(RELEASE_VIEWS)/
+	@echo "views: $(words $(VIEW_TEXT)) text views copied to $(RELEASE_VIEWS)/"
 
 # liberty checks: every port, the clocks, and a faster fast corner
 VIEW_CHECK = python3 scripts/check_views.py --top $(TOP) --constraints constraints --corners $(VIEW_CORNERS) --output tp0_rsp_valid
