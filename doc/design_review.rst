@@ -202,6 +202,86 @@ layout changes, by arithmetic on the plan and the constraints.
        cells and scan flops.
      - Floorplan check, utilization (``make floorplan-check``).
 
+Release 1.1
+-----------
+
+The context abort of release 1.1 (ABORT_CTX, operation 6) was reviewed against
+the requirements, the plan's release 1.1 section and the 1.0 specification and
+RTL, with the same method (E). E5 was found later by the message model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ABORT_CTX frees slots that the context's own waiting misses then take.
+       The queue is full with 40 requests of context 3 and a miss M of
+       context 3 waits for a slot. The scan frees slot 0, M walks, faults and
+       parks in a slot the scan has passed, so it stays parked. If the context
+       number is reused, a RESUME under the new owner walks M with the new
+       owner's tables and answers the old ray with OK.
+     - serious
+     - The specification states that a request parked after the scan has
+       passed its slot stays parked and is announced by its own fault record,
+       that on a full queue at least one is expected, and gives the teardown
+       sequence with ABORT_CTX repeated for every later record of the context.
+     - Bench case of a full queue with a waiting miss of the context, its late
+       record and a repeated ABORT_CTX. Message model runs
+       ``messages_late_park`` and ``messages_single_abort_ctx``.
+   * - E2
+     - The ECO's goals, if fixed from the synthesized cones, cannot pass: the
+       router also reroutes neighbours, untouched nets can lose pin access and
+       need rerouting, and antenna repair adds diodes, so nets rerouted and
+       cells added exceed a cone count, and a goal may not be raised after the
+       sign-off run.
+     - serious
+     - The goals are set from a trial round of the ECO on a scratch copy, with
+       their reasons written in the configuration, before the sign-off run.
+     - Frozen and goals items of the ECO's sign-off. Run record of the trial
+       round.
+   * - E3
+     - Copying the changed registers' whole fan-in cones (``check_match``,
+       ``check_new``, ``check_abort``, the command state) duplicates gates
+       shared with registers that do not change (``advance``,
+       ``abort_ready``, ``resume_ready``, ``bank_busy``), adding cells in gaps
+       for no function.
+     - moderate
+     - The patch adds only the gates above the first nets whose function the
+       1.0 database already has (operation 6 decode, final match term, abort
+       and scan selects), reconnects them at the existing registers, and
+       removes the gates left without loads. Equivalence with the synthesis of
+       the patched RTL proves the edit.
+     - Equivalence of the ECO's netlist (``make eco-equivalence``), the equiv
+       and rtl items of its sign-off, and the count of cells added.
+   * - E4
+     - The plan skipped the order of work that the requirements set: replay
+       rules model-checked before the RTL, specification and reference model
+       before the RTL, a testbench written by someone other than the RTL's
+       author, and the reset tests of the new command.
+     - moderate
+     - The order is kept: specification, message model, reference model and
+       testbench changes, then the RTL patch. The reset cases are bench
+       phases: core reset during the scan with aborts blocked on the return
+       path, fabric reset in each ``hclk`` cycle of the command crossing,
+       ABORT_CTX in the first cycle after each reset, both resets together.
+     - ``make model`` with ABORT_CTX. ``+test=resets`` on the patched RTL.
+   * - E5
+     - The teardown order of the first specification, INV_CTX before
+       ABORT_CTX, leaves the old owner's translation cached. A miss of the
+       context waits for a walker or a slot during INV_CTX, which does not
+       wait for it, walks once the sweep ends and fills the micro-TLB and main
+       TLB. After the number is reused the next owner hits that entry.
+     - serious
+     - INV_CTX is written after every request of the context has its
+       response, and the number is reused only once INV_CTX has finished.
+     - Message model run ``messages_inv_ctx_first`` (the earlier order) must
+       fail, ``messages_abort_ctx`` passes.
+
 Status on the final layout
 --------------------------
 

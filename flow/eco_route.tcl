@@ -135,6 +135,8 @@ check_placement
 
 extract_parasitics -for_timing
 report_slack "repaired edit"
+report_checks -corner $setup_corner -path_delay max -through [get_pins -of_objects [get_cells ${prefix}_*]] -format full_clock_expanded
+report_checks -corner $hold_corner -path_delay min -through [get_pins -of_objects [get_cells ${prefix}_*]] -format full_clock_expanded
 
 write_db $::env(FLOW_OUT).odb
 write_def $::env(FLOW_OUT).def
