@@ -47,3 +47,7 @@ model_o2o_slew,2026-12-26,31ee4cf,views,,,,,,,,one-off netlist session (func FF,
 model_o2o_cause,2026-12-26,2f7802e,views,,,,,,,,one-off netlist sessions (func and shift at SS and FF; the model check's boundary) with the FAx1 CON to SN arcs disabled: axi_arready's setup slack became exactly the model's (FF 915.28/917.75 ps against 911.92/911.90 with the arcs); no other input changed; the router's model writer unchanged by sta_dynamic_loop_breaking or a second scene
 model_sta_standin,2026-12-26,2f7802e,views,,,,,,,,failed: OpenSTA's write_timing_model (func FF, 3 min) wrote scalar constraints; the model check failed every port (input setup up to 23.6 ps, hold 25.5 ps, outputs up to 28.8 ps); not looked into further, not used
 ci_review,2026-12-26,29c59e6,ci,,,,,,,,clean clone of 29c59e6 (after the shared model-text edits): .ci/run with an empty HOME passed in 595 s
+model_abort_ctx,2026-12-26,f5483e3,model,,,,,,,,make model with ABORT_CTX in the message model (teardown runs): 8 current-rule runs no error (messages_abort_ctx 2.37M states and messages_abort_ctx_two_slots 4.39M states among them); messages_late_park stops at the E1 case; 10 earlier-rule runs fail as required (new: messages_single_abort_ctx and messages_inv_ctx_first); 15.5 min on 2 threads a run
+eco_abort_ctx,2026-12-26,b3cee3d,eco,21.6,0.0,8.2,0,0,,65250,ECO of release 1.1 on route_eco's database (flow extraction; worst paths are 1.0's): 24 cells added and 12 removed; first placement at the centre of all net pins gave -134.8 ps at SS routed and +4.3 ps after sizing the added cells; drivers-and-loads placement gave -73.4 ps and +21.6 ps; ECO paths 31.7 ps setup at SS and 58.9 ps hold at FF; equivalence with the patched synthesis proved
+eco_trial_abort_ctx,2026-12-26,3f0d58a,eco,21.6,0.0,8.2,0,0,,65250,trial round on a clean clone with an empty build folder (508 s): 1.0 rebuilt with route_eco's stamps; ECO DEF and netlist equal to eco_abort_ctx's byte for byte; frozen passed with cells added 24 removed 12 resized 0 moved 0 nets rerouted 98; goals set from it
+model_check_1_1,2026-12-26,b3cee3d,views,,,,,,,,make views-check model-check on the release 1.1 views: view check 0 failed; model check 0 failed (20 of 20 class lines; outputs within 0.77 ps func and 1.65 ps shift; input setup within 0.12 ps; hold within 0.01 ps); LEF pin order and scan map equal to 1.0's
