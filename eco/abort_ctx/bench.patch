@@ -538,7 +538,117 @@
    endtask
  
    // every port holds the same fourteen pages; the hits go first, so that no miss stands in their way
-@@ -2424,7 +2781,7 @@
+@@ -1917,6 +2274,16 @@
+     page_t slow[PORTS];
+     longint reads_before;
+     bit done;
++    walk_t old_walk;
++    walk_t new_walk;
++    bit [63:0] record;
++    longint accepted_cycle;
++    longint free_cycle;
++    longint abort_cycle;
++    longint first_read;
++    longint ok_before;
++    int busy;
++    int waiting;
+     watchdog_ns = 150000.0;
+     start_up(16'h000E);
+     for (int c = 1; c <= 3; c++) begin
+@@ -2138,6 +2505,92 @@
+     wait_cycles(300);
+     generators(0);
+     drain(5000);
++
++    // Eight walks of context 1 hold every walker on first reads of 500 cycles, longer than ABORT_CTX takes with its
++    // register accesses, so two misses of context 3 to a mapped page wait in the walk unit through ABORT_CTX.
++    // INV_CTX comes only after their answers.
++    phase("context teardown in the specified order while misses of the context wait for a walker, then the number reused");
++    software_on = 0;
++    set_ready(READY_ALWAYS, 100);
++    arready_percent = 100;
++    fault_queue.delete();
++    page = map_page(3, va_of(20, 0, 0, 5), PAGE_4K);
++    old_walk = model.tables.walk(3, page.va[47:12]);
++    watch_address = model.tables.descriptor_address(3, page.va, 3, 0);
++    watch_seen = -1;
++    read_latency_min = 500;
++    read_latency_max = 500;
++    reads_before = ar_count;
++    for (int k = 0; k < 8; k++) send_page(k % PORTS, map_page(1, va_of(21, 0, 0, k), PAGE_4K));
++    for (int i = 0; i < 200 && ar_count - reads_before < 8; i++) @(posedge clk);
++    read_latency_min = 6;
++    read_latency_max = 14;
++    if (ar_count - reads_before < 8) fail($sformatf("%0d of eight walks started", ar_count - reads_before));
++
++    // misses of context 3
++    send_page(0, page);
++    send_page(2, page);
++    for (int i = 0; i < 200 && model.pending_of(3) < 2; i++) @(posedge clk);
++    accepted_cycle = cycle;
++    busy = 0;
++    foreach (id_busy[i]) busy += int'(id_busy[i]);
++    free_cycle = -1;
++    foreach (reads[i]) begin
++      if (free_cycle < 0 || reads[i].due < free_cycle) free_cycle = reads[i].due;
++    end
++    if (model.pending_of(3) != 2 || busy != 8)
++      fail($sformatf("%0d misses of context 3 accepted with %0d of 8 walkers holding a read, expected 2 with 8", model.pending_of(3), busy));
++
++    // teardown
++    command_done(OP_ABORT_CTX, 3, 0);
++    abort_cycle = cycle;
++    waiting = model.pending_of(3);
++    if (waiting != 2) fail($sformatf("%0d misses of context 3 still waiting when ABORT_CTX finished, expected 2", waiting));
++    first_read = -1;
++    for (int i = 0; i < 3000 && model.pending_of(3) > 0; i++) begin
++      @(posedge clk);
++      if (first_read < 0 && watch_seen >= 0) first_read = watch_seen;
++      while (fault_queue.size() > 0) begin
++        record = fault_queue.pop_front();
++        if (record[39:36] == 4'd3) command_done(OP_ABORT_CTX, 3, 0);
++      end
++    end
++    if (model.pending_of(3) != 0) fail($sformatf("%0d requests of context 3 not answered after ABORT_CTX", model.pending_of(3)));
++    if (first_read < 0) fail("no walk of context 3 read the level-3 descriptor of its page");
++    else if (first_read <= free_cycle)
++      fail($sformatf("the page of context 3 was walked at cycle %0d, before any walker could be free at cycle %0d", first_read, free_cycle));
++    $display("  context 3: two misses accepted by cycle %0d with %0d of 8 walkers holding a read until cycle %0d or later", accepted_cycle,
++             busy, free_cycle);
++    $display("  context 3: %0d misses still waiting when ABORT_CTX finished at cycle %0d, level-3 descriptor read at cycle %0d, last answer by cycle %0d",
++             waiting, abort_cycle, first_read, cycle);
++
++    // The model takes the new tables before INV_CTX, so that INV_CTX counts the old translation as removed and
++    // any later answer with it fails. The block gets the new base only after INV_CTX, and nothing of context 3
++    // is in flight in between.
++    model.now = cycle;
++    model.set_base(3, model.tables.new_table());
++    void'(map_page(3, page.va, PAGE_4K));
++    new_walk = model.tables.walk(3, page.va[47:12]);
++    if (new_walk.fault || new_walk.ppn == old_walk.ppn) fail($sformatf("the new tables of context 3 give %0s", describe(new_walk)));
++    command_done(OP_INV_CTX, 3, 0);
++    set_base(3);
++    drain(3000);
++
++    // requests of the next owner
++    watch_address = model.tables.descriptor_address(3, page.va, 3, 0);
++    watch_seen = -1;
++    ok_before = status_count[RSP_OK];
++    for (int p = 0; p < PORTS; p++) send_rule(p, page, RULE_MISS);
++    drain(3000);
++    for (int p = 0; p < PORTS; p++) send_rule(p, page, RULE_HIT);
++    drain(3000);
++    if (watch_seen < 0) fail("no walk of context 3 read the new tables after the reuse");
++    if (status_count[RSP_OK] - ok_before != 2 * PORTS)
++      fail($sformatf("%0d of %0d requests of context 3 answered OK after the reuse", status_count[RSP_OK] - ok_before, 2 * PORTS));
++    $display("  context 3 reused: page %012h moved from ppn %07h to %07h, new level-3 descriptor read at cycle %0d, %0d answers on %0d ports",
++             page.va, old_walk.ppn, new_walk.ppn, watch_seen, status_count[RSP_OK] - ok_before, PORTS);
++    watch_address = '1;
++    software_on = 1;
+   endtask
+ 
+   task automatic test_collide();
+@@ -2424,7 +2877,7 @@
              command_retry(OP_INV_PAGE, page.ctx, page.va[47:12]);
            end
          end
@@ -547,7 +657,7 @@
          5: begin
            check_bases();
          end
-@@ -2456,6 +2813,10 @@
+@@ -2456,6 +2909,10 @@
      page_t fresh[$];
      page_t moved;
      page_t page;
@@ -558,7 +668,7 @@
      bit result;
      watchdog_ns = 250000.0;
      start_up(16'h0006);
-@@ -2529,13 +2890,13 @@
+@@ -2529,13 +2986,13 @@
  
      phase("a reset in each cycle of a command crossing");
      for (int k = 0; k < 14; k++) begin
@@ -574,7 +684,7 @@
        set_base(1);
        command_retry(OP_INV_ALL, 0, 0);
        for (int p = 0; p < PORTS; p++) send_page(p, fresh[(64 + 4 * k + p) % 256]);
-@@ -2597,6 +2958,88 @@
+@@ -2597,6 +3054,88 @@
        send_page(p, fresh[200 + p]);
      end
      drain(5000);
@@ -663,7 +773,7 @@
    endtask
  
    task automatic test_xcheck();
-@@ -2621,12 +3064,15 @@
+@@ -2621,12 +3160,16 @@
    //   workload          power load: hits on every port, walkers busy, bus toggling
    //   shift             scan shift with random data, then reset from the shifted state
    //   faults            every fault cause, resume, abort, stalled fault channel, full replay queue, bus errors, registers,
@@ -672,7 +782,9 @@
 +  //                     stalled return path, around resumes and aborts by page, on a full queue with a miss waiting,
 +  //                     operations 0 and 7 with requests parked
    //   invalidate        remaps under traffic, invalidation by page, context and all, large pages, micro-TLB entries kept,
-   //                     lookups held while walks drain
+-  //                     lookups held while walks drain
++  //                     lookups held while walks drain, context teardown with misses waiting for a walker and the number
++  //                     reused with new tables
    //   collide           hits against main-TLB returns, slow rsp_ready, latency bound, merged misses, walk-cache reuse
    //   random            mixed traffic, back-pressure on every ready, reordered reads, errors, software commands
 -  //   resets            each reset alone and together, minimum lengths, command crossings, release races
