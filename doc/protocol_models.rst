@@ -233,8 +233,14 @@ Counterexamples
 
 Each earlier rule is kept in the models behind a constant, and ``make model``
 runs it and requires the failure below, so the counterexample stays
-reproducible. Each one is also a directed test of the testbench, except the
-two of ABORT_CTX, which have none yet.
+reproducible. Each one is also a directed test of the testbench. Those of
+ABORT_CTX are phases of the release 1.1 testbench: the full replay queue with a
+waiting miss of the context, which parks late and needs a second ABORT_CTX
+(``+test=faults``, with ``SINGLE_ABORT_CTX`` and ``messages_late_park``), and
+the teardown in the specification's order while misses of the context wait for
+a walker, followed by reuse of the number (``+test=invalidate``, with
+``INV_CTX_BEFORE_ABORT_CTX``; a copy of that phase with the earlier order
+failed with old addresses after the reuse).
 
 .. list-table::
    :header-rows: 1
