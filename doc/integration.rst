@@ -9,16 +9,86 @@ port to L2, fault record, AHB-Lite slave, clocks, resets and scan pins are on
 the south edge. Port behaviour is specified in *Sandpiper-TLB interface*, and
 the internal organization, floorplan and clocking in *Sandpiper-TLB plan*.
 
-The final layout is run route_eco. Its whole sign-off ran in two runs, one for
-each workload: signoff_func_whole (functional) and signoff_shift_whole (shift).
-The clock and scan figures of the layout come from ``make clock-checks`` and
-``make final-check`` on route_eco.
+Release 1.1 is the release 1.0 layout (run route_eco) with a functional ECO
+that adds the context abort, ABORT_CTX (see Context abort). Its ports, pins,
+pin order, outline, clock tree and placement are those of release 1.0, and so
+are its LEF, pin order and scan group map. Its netlist, GDS, SPEF and Liberty
+models are new. The figures below are those of release 1.1, from its sign-off
+run signoff_record_1_1 (``make signoff``, which runs ``make clock-checks``,
+``make final-check`` and ``make model-check`` on the ECO database) and its
+release run signoff_release_1_1, unless a table names another run.
+
+Context abort
+-------------
+
+Release 1.1 adds CMD operation 6, ABORT_CTX. Writing CMD with operation 6 and
+the context in bits 11:8 answers every request of that context that is parked
+in the replay queue when the queue scan reads its slot, each with status
+ABORTED on its own port, and leaves the requests of other contexts parked.
+CMD_VPN is not read. The command takes one scan of the 64 slots, as ABORT does,
+and BUSY, the ERROR refusal, CORE_RESET and CMD_LOST behave as for every other
+command. In release 1.0 operation 6 is accepted and does nothing, as 0 and 7
+still do.
+
+The driver tears a context down in this order (*Sandpiper-TLB interface*,
+section "Context teardown"):
+
+1. stop the context's traversal;
+2. write ABORT_CTX;
+3. write ABORT_CTX again for every fault record of the context that arrives
+   after step 2 started, since a request that parks after the scan has passed
+   its slot stays parked (on a full queue at least one is expected);
+4. wait for a response to every request of the context;
+5. write INV_CTX, and reuse the context number only once it has finished.
+
+INV_CTX goes last because a miss of the context that waits for a walker or a
+slot is not waited for by an invalidation and can fill the TLBs after an early
+one.
+
+Nothing else at the ports changes. The figures of release 1.1 (run
+signoff_record_1_1) against those of release 1.0 (run signoff_release_1_0):
+
+.. list-table:: Figures changed by release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup slack, worst of both modes at SS
+     - +27.1 ps
+     - +26.9 ps
+   * - Hold slack, worst of both modes at FF
+     - +8.2 ps
+     - +8.2 ps
+   * - Power, functional workload at SS
+     - 61.5 mW
+     - 61.5 mW
+   * - Static drop, functional, VDD and VSS
+     - 1.39%, 1.21%
+     - 1.39%, 1.21%
+   * - Power, shift workload
+     - 22.8 mW
+     - 22.8 mW
+   * - Static drop, shift, VDD and VSS
+     - 0.38%, 0.33%
+     - 0.38%, 0.33%
+   * - Placed cells (the sign-off's count)
+     - 65,227
+     - 65,239 (24 added, 12 removed)
+   * - Liberty models
+     - ``views/``
+     - ``views/abort_ctx/``: compared entry by entry with 1.0's, the tables of
+       ``func`` at SS and ``shift`` at SS and FF move by at most 1.6 ps (at
+       ``flt_data[19]``); ``func`` at FF groups its table templates
+       differently and was compared by the model check only, which passes
+       with the same tolerances (run model_check_1_1)
 
 Views
 -----
 
 ``make views`` builds every view from the final routed database into
-``build/views``. Each timing view is written in a session with one corner
+``build/eco/abort_ctx/views`` (release 1.1; ``build/views`` with
+``RELEASE=1.0``). Each timing view is written in a session with one corner
 loaded, because with two the fast view takes the slow clock arrivals.
 
 .. list-table::
@@ -63,9 +133,10 @@ loaded, because with two the fast view takes the slow clock arrivals.
 port of the netlist, marks the clock ports as clocks and gives a faster
 clock-to-output at FF than at SS.
 
-The text views (Liberty, SDC, LEF, pin order and scan group map) are also
-committed in ``views/``, and the sign-off's rebuilt check fails when a build
-gives other figures. GDS, SPEF and the netlist are build products only.
+The text views are also committed, and the sign-off's rebuilt check fails when
+a build gives other figures: release 1.1's Liberty and SDC in
+``views/abort_ctx/``, and the LEF, pin order and scan group map of both
+releases, and release 1.0's Liberty and SDC, in ``views/``. GDS, SPEF and the netlist are build products only.
 ``make model-check`` times every port from each Liberty model and from the
 netlist with its SPEF, and fails on a difference over 5 ps or 1% of the delay
 (see Liberty model).
@@ -298,7 +369,7 @@ they can be tighter than the SDC there. The table gives the models' worst input
 setup and hold and their latest and earliest clock-to-output for each
 interface, mode and corner.
 
-.. list-table:: Liberty model figures against the netlist, in ps, run model_check_o2o (``make model-check``)
+.. list-table:: Liberty model figures against the netlist, in ps, release 1.0's models, run model_check_o2o (``make model-check``); release 1.1's passed with the same worst figure in each class (run model_check_1_1)
    :header-rows: 1
 
    * - Interface
@@ -577,7 +648,7 @@ Cell and net delays are derated by 5% early and late in both modes. The block
 builds its own clock trees. In ``func`` the four group trees of ``clk`` are
 balanced to one insertion delay.
 
-.. list-table:: Clock insertion delay and skew, run route_eco (``make clock-checks``)
+.. list-table:: Clock insertion delay and skew, run route_eco (``make clock-checks``); release 1.1 within 0.3 ps of these (run clock_checks_1_1)
    :header-rows: 1
 
    * - Figure
@@ -638,7 +709,7 @@ Each step must be 250 ps within 10%. The steps are measured as the difference
 of the mean clock arrivals of adjacent groups, without the derates, since the
 stagger is a designed delay.
 
-.. list-table:: Stagger steps, run route_eco (``make clock-checks``)
+.. list-table:: Stagger steps, run route_eco (``make clock-checks``); release 1.1 within 0.1 ps of these (run clock_checks_1_1)
    :header-rows: 1
 
    * - Step
@@ -695,7 +766,7 @@ The block has 24 chains from ``scan_in[i]`` to ``scan_out[i]``, six in each
 shift-clock group. Fabric registers count in group 0. Clock gates open and the
 SRAM chip enables are held off while ``scan_en`` is 1.
 
-.. list-table:: Scan chains and groups, run route_eco (``make final-check``, ``make clock-checks``)
+.. list-table:: Scan chains and groups, run route_eco (``make final-check``, ``make clock-checks``), the same in release 1.1
    :header-rows: 1
 
    * - Group
@@ -770,7 +841,7 @@ whole block, so no signal of the chip is routed over it.
 
 The sign-off assumes these feed points on M9, in block coordinates:
 
-.. list-table:: Feed points of runs signoff_func_whole and signoff_shift_whole
+.. list-table:: Feed points of run signoff_record_1_1 (both workloads)
    :header-rows: 1
 
    * - Net
@@ -814,13 +885,13 @@ the power.
      - 1.39% (8.74 mV), 1.21% (7.64 mV)
      - 2.4%
      - 3% less 1.25 times the drop, 1.27% (8.0 mV) and 1.48% (9.4 mV)
-     - signoff_func_whole
+     - signoff_record_1_1
    * - shift
      - 22.8 mW
      - 0.38% (2.39 mV), 0.33% (2.08 mV)
      - 3%
      - 2.62% (16.5 mV) and 2.67% (16.8 mV)
-     - signoff_shift_whole
+     - signoff_record_1_1
 
 In both workloads the worst point is the replay queue's register file, at x
 137.38 um, y 15.02 um. The functional workload has all four ports hitting every
@@ -837,7 +908,7 @@ specification's in both workloads, so the sign-off counts the Liberty's power
 and adds nothing. The power and drop figures above are therefore estimates that
 rest on it.
 
-.. list-table:: SRAM power, Liberty figures of runs signoff_func_whole and signoff_shift_whole
+.. list-table:: SRAM power, Liberty figures of run signoff_record_1_1 (both workloads)
    :header-rows: 1
 
    * - Macro
@@ -862,5 +933,5 @@ rest on it.
      - 1.21 mW
 
 The eleven macros take 37.0 mW of the 61.5 mW of the functional workload (run
-signoff_func_final). The kit's timing views of the macros are typical only, so
+signoff_record_1_1; 1.0's run signoff_func_final gave the same). The kit's timing views of the macros are typical only, so
 their delays are derated by 10% early and late at every corner.

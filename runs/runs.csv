@@ -48,6 +48,10 @@ model_o2o_cause,2026-12-26,2f7802e,views,,,,,,,,one-off netlist sessions (func a
 model_sta_standin,2026-12-26,2f7802e,views,,,,,,,,failed: OpenSTA's write_timing_model (func FF, 3 min) wrote scalar constraints; the model check failed every port (input setup up to 23.6 ps, hold 25.5 ps, outputs up to 28.8 ps); not looked into further, not used
 ci_review,2026-12-26,29c59e6,ci,,,,,,,,clean clone of 29c59e6 (after the shared model-text edits): .ci/run with an empty HOME passed in 595 s
 model_abort_ctx,2026-12-26,f5483e3,model,,,,,,,,make model with ABORT_CTX in the message model (teardown runs): 8 current-rule runs no error (messages_abort_ctx 2.37M states and messages_abort_ctx_two_slots 4.39M states among them); messages_late_park stops at the E1 case; 10 earlier-rule runs fail as required (new: messages_single_abort_ctx and messages_inv_ctx_first); 15.5 min on 2 threads a run
-eco_abort_ctx,2026-12-26,b3cee3d,eco,21.6,0.0,8.2,0,0,,65250,ECO of release 1.1 on route_eco's database (flow extraction; worst paths are 1.0's): 24 cells added and 12 removed; first placement at the centre of all net pins gave -134.8 ps at SS routed and +4.3 ps after sizing the added cells; drivers-and-loads placement gave -73.4 ps and +21.6 ps; ECO paths 31.7 ps setup at SS and 58.9 ps hold at FF; equivalence with the patched synthesis proved
-eco_trial_abort_ctx,2026-12-26,3f0d58a,eco,21.6,0.0,8.2,0,0,,65250,trial round on a clean clone with an empty build folder (508 s): 1.0 rebuilt with route_eco's stamps; ECO DEF and netlist equal to eco_abort_ctx's byte for byte; frozen passed with cells added 24 removed 12 resized 0 moved 0 nets rerouted 98; goals set from it
+eco_abort_ctx,2026-12-26,b3cee3d,eco,21.6,0.0,8.2,0,0,,65239,ECO of release 1.1 on route_eco's database (flow extraction; worst paths are 1.0's): 24 cells added and 12 removed; first placement at the centre of all net pins gave -134.8 ps at SS routed and +4.3 ps after sizing the added cells; drivers-and-loads placement gave -73.4 ps and +21.6 ps; ECO paths 31.7 ps setup at SS and 58.9 ps hold at FF; equivalence with the patched synthesis proved
+eco_trial_abort_ctx,2026-12-26,3f0d58a,eco,21.6,0.0,8.2,0,0,,65239,trial round on a clean clone with an empty build folder (508 s): 1.0 rebuilt with route_eco's stamps; ECO DEF and netlist equal to eco_abort_ctx's byte for byte; frozen passed with cells added 24 removed 12 resized 0 moved 0 nets rerouted 98; goals set from it
 model_check_1_1,2026-12-26,b3cee3d,views,,,,,,,,make views-check model-check on the release 1.1 views: view check 0 failed; model check 0 failed (20 of 20 class lines; outputs within 0.77 ps func and 1.65 ps shift; input setup within 0.12 ps; hold within 0.01 ps); LEF pin order and scan map equal to 1.0's
+clock_checks_1_1,2026-12-26,2ef89ad,checks,,,,,,,,make clock-checks on the ECO database: insertion means SS 360.4/361.3/358.9/362.2 ps (1.0 360.3/361.2/358.9/362.2), skew 27.4 ps SS and 21.1 ps FF (1.0 27.4 and 21.4), hclk 223.7/127.7 ps as 1.0, stagger steps within 0.1 ps of 1.0's; every figure within 1 ps of 1.0's
+ci_1_1_pre,2026-12-26,2ef89ad,ci,,,,,,,,clean clone of 2ef89ad: .ci/run with an empty HOME passed in 1047 s beside a sign-off run in its audit phase (bench checks of 1.0 and of the patched copy, flow through placement, equivalence, early sign-off, bad-input cases)
+config_1_0_check,2026-12-26,2ef89ad,signoff,,,,,,,,signoff run signoff/sandpiper_tlb.toml --only lock,design,rebuilt,size,placement,frozen after the design part moved to signoff/design.toml: lock 3/3, rebuilt 11/11 against views/, design, size, placement pass
+signoff_record_1_1,2026-12-26,92a87b4,signoff,26.9,0.0,8.2,0,0,10429.5,65239,make signoff (--record) of the ECO configuration on the ECO database: SIGNOFF PASS in both workloads (30 passed each incl. lock frozen goals; record not applicable as it wrote the rows); 7754 s; own checks pass; power 61.51/22.84 mW; drop func 1.39/1.21% shift 0.38/0.33%

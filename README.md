@@ -13,72 +13,92 @@ with full scan in 24 chains and four staggered shift-clock groups.
 
 ![Routed layout](doc/layout.png)
 
-**Status: released as 1.0 (tag `v1.0`). RTL frozen at commit fce63c2 (die
-231.12 x 115.56 um, 52.25% at the floorplan). One `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit 9cacd0f with an empty
-build folder (run signoff_release_1_0, 133 minutes on 15 cores) rebuilt the
-layout of run route_eco byte for byte, gave SIGNOFF PASS in both workloads
-under the release bars, found the committed views equal to the rebuilt ones,
-and passed every own check, the Liberty model check included. `signoff/pending`
-is empty.** The commits after 9cacd0f up to the tag change only documents, run
-records, `tools/README.rst` and the Murphi models in `model/`, none of which
-a target of `make signoff` depends on; the Makefile includes
-`model/model.mk`, which defines only the `make model` runs
-(`git diff --stat 9cacd0f v1.0`). A clean clone of `v1.0` passed `.ci/run`
-with an empty HOME in 588 s (run ci_1_0).
+**Status: release 1.1 (tag `v1.1`), signed off.** Release 1.1 adds one
+software command, ABORT_CTX (CMD operation 6), which answers every parked
+request of a context with ABORTED in one scan of the replay queue, so that a
+driver can tear a context down without one ABORT for every faulted page
+(`doc/interface.rst`, Replay queue and Context teardown). It was made as a
+functional ECO on the signed-off 1.0 routed database: the 1.0 RTL, testbench
+and scripts are unchanged and make still rebuilds the 1.0 database byte for
+byte; the RTL, testbench and reference-model changes are patches in
+`eco/abort_ctx/` that make applies to a copy; and a scripted stage adds only
+the logic difference at the existing registers (24 cells added, 12 removed, 0
+moved, 98 nets routed again; runs eco_abort_ctx and eco_trial_abort_ctx). Ports,
+pins, pin order, outline, clock tree and placement are 1.0's, and so are the
+LEF, pin order and scan group map; the Liberty models and SDC of 1.1 are in
+`views/abort_ctx/`. The ECO's sign-off configuration
+(`signoff/sandpiper_tlb_abort_ctx.toml`) gave SIGNOFF PASS in both workloads in
+run signoff_record_1_1 (`make signoff` at commit 92a87b4, 129 minutes on 15
+cores, with the lock, frozen and goals checks), and every own check passed on
+the ECO database. The release run is `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of the tagged commit (run signoff_release_1_1,
+`runs/signoff_release_1_1.rst`). `signoff/pending` is empty.
 
-That run's checkout had no reference copy of the locked limits beside it, so
-its lock check was not applicable; run signoff_lock_1_0 ran that check alone on
-the same commit with the copy in place and passed in both workloads.
+Release 1.0 (tag `v1.0`, commit 6baabd3) stays buildable and signed off:
+`make signoff-1.0` runs its own configuration (`signoff/sandpiper_tlb.toml`)
+on the 1.0 database, and its record is `runs/signoff_release_1_0.rst`.
 
 Open, with reasons:
 
 - The router's model writer leaves out paths through a cell's output-to-output
   arc (the full adder's `CON` to `SN`). `make views` raises the affected
   input's Liberty tables by the difference found at zero slew
-  (`axi_arready`, up to 5.85 ps at FF). A one-off session found the raised
-  FF table within 0.03 ps of the netlist at input slews up to 160 ps (run
-  model_o2o_slew); the clock-slew axis is compared by no check.
+  (`axi_arready`, up to 5.85 ps at FF, in both releases). A one-off session
+  found the raised 1.0 FF table within 0.03 ps of the netlist at input slews up
+  to 160 ps (run model_o2o_slew); the clock-slew axis is compared by no check.
 - The shift-mode timing audit of the sign-off takes about two hours a workload
-  (118 minutes in signoff_release_1_0), and no faster form of the shift
+  (about 125 minutes in signoff_record_1_1), and no faster form of the shift
   constraints was tried.
-- The Murphi models were brought to the RTL as built (run model_r3), but they
-  keep one-entry queues and leave out the settling cycles, INV_ALL and INV_CTX
-  (`doc/protocol_models.rst`).
+- The Murphi models keep one-entry queues and leave out the settling cycles and
+  INV_ALL; the context-abort runs use one walker, no resets and one page per
+  context (`doc/protocol_models.rst`).
+- `+test=invalidate` run with seeds 6, 7 or 9 (the run list gives it none)
+  fails in its phase "an invalidation leaves the entries it does not match",
+  with descriptor reads where every request should hit the main TLB, on the
+  1.0 bench and RTL as on 1.1's. The cause, the bench's choice of pages or the
+  RTL, was not looked into.
+- Release 1.0's configuration was not run whole after its design part moved to
+  `signoff/design.toml`; its lock, design, rebuilt, size and placement checks
+  passed (run config_1_0_check).
 
-The figures below come from run signoff_release_1_0 unless the table names
-another run. Records are in `runs/` (`runs/signoff_release_1_0.rst`, and
-`runs/final_reports.rst` for the layout's own reports); `runs/runs.csv` lists
-every run with its commit.
+The figures below come from run signoff_record_1_1 on the release 1.1 layout
+unless the table names another run. Records are in `runs/`
+(`runs/signoff_record_1_1.rst`,
+`runs/eco_abort_ctx.rst`, `runs/eco_trial_abort_ctx.rst`, and
+`runs/final_reports.rst` for the 1.0 layout's own reports); `runs/runs.csv`
+lists every run with its commit.
 
 ## Targets and results
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Core clock 1.1 GHz, setup and hold at SS, TT and FF, func and shift | met, 36 of 36 slack items in each workload; setup +27.1 ps at SS, hold +8.2 ps at FF | signoff_release_1_0 |
+| Core clock 1.1 GHz, setup and hold at SS, TT and FF, func and shift | met, 36 of 36 slack items in each workload; setup +26.9 ps at SS (1.0: +27.1), hold +8.2 ps at FF; through the ECO's gates 31.7 ps setup at SS and 58.9 ps hold at FF | signoff_record_1_1, eco_abort_ctx |
+| ABORT_CTX as specified, failing on the 1.0 RTL where it differs | the new phases of `+test=faults`, `+test=resets` and `+test=invalidate` pass on release 1.1; on the 1.0 RTL `+test=faults` ends with 19 errors and `+test=resets` with 6 | signoff_record_1_1 (bench, gatesim), eco bench runs |
+| ECO: only the logic difference at the existing registers, nothing moved | 24 cells added, 12 removed, 0 moved, 0 of 1.0's resized, 98 nets routed again (goals at most 28, 12, 0, 0 and 108, set from the trial round); ports, pins, pin order, outline, clock tree and placement frozen | signoff_record_1_1 (frozen, goals), eco_trial_abort_ctx |
+| 1.0 rebuilt byte for byte | stage stamps equal to route_eco's, final netlist SHA-256 equal to signoff_release_1_0's | eco_trial_abort_ctx |
 | Micro-TLB hit rate, at least 4.0 a cycle | 4.000 | bench `+test=utlb_hit_rate` |
 | Main-TLB hit rate over four banks, at least 4.0 a cycle | 4.000 | bench `+test=mtlb_hit_rate` |
 | Micro-TLB hit latency 1, main-TLB hit latency at most 9 | 1 and 6 | bench `+test=utlb_hit_latency`, `+test=mtlb_hit_latency` |
 | Outline 2:1, 52% starting utilization | 231.12 x 115.56 um, 52.25%, frozen | route_eco (floorplan stage) |
 | SLVT at most 28% of cells | 2.4% | route_eco |
-| Signal routing M1 to M7, M8 and M9 power only | met, no router violation, no overflow | signoff_release_1_0, route_eco |
-| DRC and LVS | pass (no class beyond a stock block's) | signoff_release_1_0 |
-| Static IR drop, functional at most 2.4% (3% at 1.25x) | 1.39% VDD, 1.21% VSS at 61.5 mW (estimate: SRAM power from Liberty, at least the specification's) | signoff_release_1_0 |
-| Static IR drop, shift at most 3% | 0.38% VDD, 0.33% VSS at 22.8 mW (estimate, as above) | signoff_release_1_0 |
-| Slew, capacitance, fanout, port buffers | pass, 13 of 13 | signoff_release_1_0 |
-| Port budgets and constraints | pass in both workloads: sdc 22 of 22, constrained 19, exceptions 3, clocks 22 (port registers within 14.2 ps of their mean arrival) | signoff_release_1_0 |
-| 24 chains within 5% | 584 to 608 flops, ratio 1.041 | signoff_release_1_0 (`make final-check`) |
-| Four groups, each 24 to 26% of flops | 24.71 to 25.68% | signoff_release_1_0 (`make final-check`) |
-| Stagger 250 ps within 10% per step | SS 240.8, 258.3, 251.8 ps; FF 255.1, 267.6, 257.1 ps | signoff_release_1_0 (`make clock-checks`) |
-| Skew across the clk registers of the four trees | 27.4 ps at SS, 21.4 ps at FF (limit 45.5) | signoff_release_1_0 (`make clock-checks`) |
-| Insertion delay for the chip's trees | clk group means 358.9 to 362.2 ps at SS, 219.6 to 222.2 ps at FF; hclk 223.7 ps at SS, 127.7 ps at FF | route_eco (`make clock-checks`) |
-| About 50,000 instances after scan insertion | 50,446 cells in the synthesized netlist; 65,238 after routing, of which 5,776 hold buffers, 6,171 repair buffers and inverters, 1,863 port buffers and 1,075 clock tree buffers (`runs/final_reports.rst`, Cell growth) | signoff_release_1_0, route_eco |
-| Scan shift through every chain on the final netlist | pass, bench `+test=shift` in gate simulation on the final netlist | signoff_release_1_0 |
-| Coverage of lines and branches, 90% | 99.8% lines, 98.1% branches | signoff_release_1_0 |
-| No control output unknown after reset (four-state simulation) | pass | signoff_release_1_0 (`make sim-x`) |
-| Mutants caught by the bench | 30 of 30 in all modules, 18 of 20 in control logic; 96 and 106 equivalent at the ports | mutant_status (`runs/mutant_tests.rst`) |
-| Hand-off views | GDS, LEF, Liberty and SDC per mode and corner, SPEF, netlist, pin order, scan group map; view check passes; text views committed in `views/` and equal to a rebuild (rebuilt 11 of 11); sizes and SHA-256 of the GDS, SPEF and netlist in `runs/signoff_release_1_0.rst` | signoff_release_1_0 |
-| Liberty models time the ports as the netlist does (5 ps or 1%) | met, 20 of 20 class lines: with the chip's 5% derate, outputs within 1.7 ps, input setup within 0.12 ps and hold within 0.01 ps, after `axi_arready`'s setup tables were raised for the paths that the model writer leaves out; setup of the max-delay-bounded `rst_n`, `hresetn` and `scan_in` in func listed, not compared | signoff_release_1_0 (`make model-check`) |
+| Signal routing M1 to M7, M8 and M9 power only | met, no router violation, no overflow | signoff_record_1_1, route_eco, eco_abort_ctx |
+| DRC and LVS | pass (no class beyond a stock block's) | signoff_record_1_1 |
+| Static IR drop, functional at most 2.4% (3% at 1.25x) | 1.39% VDD, 1.21% VSS at 61.5 mW (estimate: SRAM power from Liberty, at least the specification's) | signoff_record_1_1 |
+| Static IR drop, shift at most 3% | 0.38% VDD, 0.33% VSS at 22.8 mW (estimate, as above) | signoff_record_1_1 |
+| Slew, capacitance, fanout, port buffers | pass, 13 of 13 | signoff_record_1_1 |
+| Port budgets and constraints | pass in both workloads: sdc 22 of 22, constrained 19, exceptions 3, clocks 22 | signoff_record_1_1 |
+| 24 chains within 5% | 584 to 608 flops, ratio 1.041 (unchanged by the ECO) | signoff_record_1_1 (`make final-check`) |
+| Four groups, each 24 to 26% of flops | 24.71 to 25.68% | signoff_record_1_1 (`make final-check`) |
+| Stagger 250 ps within 10% per step | SS 240.8, 258.3, 251.8 ps; FF 255.1, 267.5, 257.1 ps (within 0.1 ps of 1.0) | clock_checks_1_1 (`make clock-checks`) |
+| Skew across the clk registers of the four trees | 27.4 ps at SS, 21.1 ps at FF (limit 45.5; 1.0: 27.4 and 21.4) | clock_checks_1_1 |
+| Insertion delay for the chip's trees | clk group means 358.9 to 362.2 ps at SS, 219.6 to 222.2 ps at FF; hclk 223.7 ps at SS, 127.7 ps at FF (within 0.1 ps of 1.0) | clock_checks_1_1 |
+| About 50,000 instances after scan insertion | 50,807 cells in the patched RTL's synthesis (1.0: 50,446); 65,239 placed cells (1.0: 65,227) | signoff_record_1_1 |
+| Scan shift through every chain on the final netlist | pass, bench `+test=shift` in gate simulation on the final netlist | signoff_record_1_1 |
+| Coverage of lines and branches, 90% | 99.2% lines, 97.4% branches on the patched RTL | signoff_record_1_1 |
+| No control output unknown after reset (four-state simulation) | pass on the patched RTL | signoff_record_1_1 (`make sim-x`) |
+| Mutants caught by the bench | 30 of 30 in all modules, 18 of 20 in control logic; the survivors 96 and 106 are 1.0's, equivalent at the ports (`runs/mutant_tests.rst`) | signoff_record_1_1 |
+| Hand-off views | LEF, pin order and scan group map equal to 1.0's; Liberty and SDC per mode and corner in `views/abort_ctx/`; rebuilt 11 of 11; view check passes | signoff_record_1_1 |
+| Liberty models time the ports as the netlist does (5 ps or 1%) | met, 20 of 20 class lines: outputs within 1.7 ps, input setup within 0.12 ps and hold within 0.01 ps, `axi_arready` raised as in 1.0 | model_check_1_1 (`make model-check`) |
 
 ## Using the repository
 
@@ -87,36 +107,45 @@ The test command, run by `.ci/run`, is
     make ci
 
 It runs the sign-off command on the RTL and testbench (`lock`, `design`,
-`bench`, `coverage`, `mutants`), synthesis, the floorplan and placement with
+`bench`, `coverage`, `mutants`) of release 1.0 and of the patched copy of
+release 1.1, synthesis, the floorplan and placement with
 their checks, the equivalence of the placed netlist with the RTL, the early
 sign-off on the placed layout, the floorplan and scan check, and the bad-input
 cases of the floorplan, scan, clock, view and four-state checks and of the
-model correction. It takes about
-15 minutes on four threads.
+model correction. It took 17.5 minutes on four threads on a clean clone (run
+ci_1_1_pre).
 
-The release run is `make signoff`. From an empty build folder it synthesizes,
-lays out and writes the views, runs the two workloads of the sign-off side by
-side on half the cores each with `--record`, and then the project's own checks.
+The release run is `make signoff`. From an empty build folder it synthesizes
+and lays out release 1.0, applies the patches to a copy, synthesizes it, runs
+the ECO on the 1.0 database and writes the views, runs the two workloads of the
+ECO's sign-off configuration (`signoff/sandpiper_tlb_abort_ctx.toml`) side by
+side on half the cores each with `--record`, and then the project's own checks
+on the ECO database. `make signoff-1.0` (or `RELEASE=1.0`) does the same for
+release 1.0 with its own configuration.
 It fails if either workload misses SIGNOFF PASS or any own check fails or
-cannot run. On 15 cores it takes about 2.5 hours, most of it the shift-mode
-timing audit. A second pair of whole sign-off runs beside it ran a 47 GB
+cannot run. On 15 cores it takes about 2.5 hours, most of it the timing audit
+of both modes in each workload. A second pair of whole sign-off runs beside it ran a 47 GB
 machine out of memory, so run one at a time.
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars instead of
 recording.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make place`, `make final` | synthesis, layout through placement, layout to GDS and `doc/layout.png` |
+| `make synth`, `make place`, `make final` | synthesis, layout through placement, layout of the release to GDS and `doc/layout.png` |
+| `make eco-sources`, `make eco-synth` | the patched copy of release 1.1 in `build/eco/abort_ctx/src`, and its synthesis with the 1.0 settings |
+| `make eco-edit`, `make eco-route`, `make eco-final`, `make eco-equivalence` | the ECO stages on the 1.0 routed database (edit and placement, routes, GDS), and the proof of its netlist against the patched copy's synthesis |
+| `make signoff-bench`, `make signoff-bench-eco` | the sign-off's bench, coverage and mutant checks of release 1.0 and of release 1.1 |
 | `make clock-checks` | clock skew, insertion delay and stagger steps on the routed layout at SS and FF |
 | `make final-check` | floorplan, scan groups and chains on the routed layout, and the scan group map |
 | `make views`, `make views-check` | hand-off views in `build/views` (GDS, LEF, Liberty and SDC per mode and corner, SPEF, netlist, pin order, scan group map) and their check |
 | `make model-check`, `make model-check-test` | the Liberty models against the netlist with its SPEF, port by port in each mode at SS and FF, and its bad-model case |
 | `make model-o2o-test` | the correction of the Liberty models for paths through output-to-output arcs on a small case, and six lists that it must refuse |
 | `make sim-x`, `make sim-x-test` | four-state simulation in which no control output may be unknown after reset, and its bad-design case |
-| `make views-release` | copies the built text views into `views/`, which the sign-off compares with each build |
-| `make signoff`, `make signoff-shift` | the release run above, or the shift workload alone |
+| `make views-release` | copies the built text views into `views/abort_ctx/` (release 1.1) or `views/` (`RELEASE=1.0`), which the sign-off compares with each build |
+| `make signoff`, `make signoff-1.0`, `make signoff-shift` | the release run above, the same for release 1.0, or the shift workload alone |
 | `make model` | the Murphi models of fault, replay and invalidation ordering (outside CI) |
-| `make -f tools/sim.mk sim` | the twelve testbench runs |
+| `make -f tools/sim.mk sim` | the twelve testbench runs on release 1.0 |
+| `make eco-sources` and `make sim SIM_DESIGN=eco/abort_ctx/design.json SIM_DIR=build/eco/abort_ctx/sim` | the twelve runs of the patched testbench on release 1.1 |
 
 A stage is rebuilt when the content of its inputs changes, or when `THREADS`
 changes, so keep one thread count for a build. The default, 8, is the count of
@@ -126,7 +155,8 @@ scratch folder.
 Needed tools: the `signoff` command (the project's sign-off), the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD,
 Yosys, Verilator, KLayout with its Python module, ImageMagick (`convert`, for
-the picture), rumur (for `make model`) and the ASAP7 platform of
+the picture), GNU patch, the Z3 solver (`z3`, for the ECO's patch), rumur (for
+`make model`) and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Documents
