@@ -30,9 +30,14 @@ LEF, pin order and scan group map; the Liberty models and SDC of 1.1 are in
 (`signoff/sandpiper_tlb_abort_ctx.toml`) gave SIGNOFF PASS in both workloads in
 run signoff_record_1_1 (`make signoff` at commit 92a87b4, 129 minutes on 15
 cores, with the lock, frozen and goals checks), and every own check passed on
-the ECO database. The release run is `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of the tagged commit (run signoff_release_1_1,
-`runs/signoff_release_1_1.rst`). `signoff/pending` is empty.
+the ECO database. The release run, `make signoff SIGNOFF_FLAGS=--release` from
+a clean checkout of the tagged commit 7ade5b8 with an empty build folder (run
+signoff_release_1_1, 166 minutes), rebuilt 1.0 and the ECO byte for byte, gave
+SIGNOFF PASS in both workloads under the release bars (31 passed each, the lock,
+frozen, goals and record checks among them) with the same figures, and passed
+every own check; a clean clone of that commit passed `.ci/run` with an empty
+HOME in 1,241 s (run ci_1_1). `signoff/pending` is empty. The commits after the
+tag add only run records and this paragraph.
 
 Release 1.0 (tag `v1.0`, commit 6baabd3) stays buildable and signed off:
 `make signoff-1.0` runs its own configuration (`signoff/sandpiper_tlb.toml`)
@@ -63,7 +68,7 @@ Open, with reasons:
 
 The figures below come from run signoff_record_1_1 on the release 1.1 layout
 unless the table names another run. Records are in `runs/`
-(`runs/signoff_record_1_1.rst`,
+(`runs/signoff_release_1_1.rst`, `runs/signoff_record_1_1.rst`,
 `runs/eco_abort_ctx.rst`, `runs/eco_trial_abort_ctx.rst`, and
 `runs/final_reports.rst` for the 1.0 layout's own reports); `runs/runs.csv`
 lists every run with its commit.
