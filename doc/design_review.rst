@@ -299,29 +299,30 @@ Release 1.1's findings were run on the patched RTL and the ECO database:
        requests of context 3 aborted, the late one after its own record and a
        second ABORT_CTX) and fails on the 1.0 RTL; ``messages_late_park``
        reaches the case and ``messages_single_abort_ctx`` fails as required
-     - signoff_record_1_1 (bench, gatesim), model_abort_ctx
+     - signoff_release_1_1 (bench, gatesim), model_abort_ctx
    * - E2
      - goals from the trial round (cells added 24 of at most 28, removed 12 of
        12, moved 0, resized 0, nets rerouted 98 of at most 108); frozen and
        goals pass
-     - eco_trial_abort_ctx, signoff_record_1_1
+     - eco_trial_abort_ctx, signoff_release_1_1
    * - E3
      - 24 cells added at the existing registers, 12 removed; the ECO's netlist
        proved equal to the patched RTL's synthesis; equiv and rtl pass
-     - eco_abort_ctx, signoff_record_1_1
+     - eco_abort_ctx, signoff_release_1_1
    * - E4
      - the message model ran before the RTL patch; the reset phases of
        ``+test=resets`` pass on the patched RTL and fail on the 1.0 RTL where
        the behaviour differs
-     - model_abort_ctx, signoff_record_1_1
+     - model_abort_ctx, signoff_release_1_1
    * - E5
      - ``messages_inv_ctx_first`` fails as required; the teardown phase of
        ``+test=invalidate`` passes, and a copy with the earlier order failed
-     - model_abort_ctx, signoff_record_1_1
+     - model_abort_ctx, signoff_release_1_1
 
 Release 1.0's findings were run on its final RTL and layout
 (runs signoff_release, mutant_status, model_r3 and route_eco). Their bench runs
-and sign-off checks passed again on release 1.1 in run signoff_record_1_1. The bench runs are those
+and sign-off checks passed again on release 1.1 in run signoff_release_1_1.
+The bench runs are those
 of the sign-off's bench and gate-simulation checks, which passed 17 of 17 and
 24 of 24 in both workloads.
 

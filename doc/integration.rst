@@ -46,7 +46,8 @@ slot is not waited for by an invalidation and can fill the TLBs after an early
 one.
 
 Nothing else at the ports changes. The figures of release 1.1 (run
-signoff_record_1_1) against those of release 1.0 (run signoff_release_1_0):
+signoff_release_1_1, equal to those of signoff_record_1_1) against those of
+release 1.0 (run signoff_release_1_0):
 
 .. list-table:: Figures changed by release 1.1
    :header-rows: 1
@@ -136,7 +137,8 @@ clock-to-output at FF than at SS.
 The text views are also committed, and the sign-off's rebuilt check fails when
 a build gives other figures: release 1.1's Liberty and SDC in
 ``views/abort_ctx/``, and the LEF, pin order and scan group map of both
-releases, and release 1.0's Liberty and SDC, in ``views/``. GDS, SPEF and the netlist are build products only.
+releases, and release 1.0's Liberty and SDC, in ``views/``. GDS, SPEF and the
+netlist are build products only.
 ``make model-check`` times every port from each Liberty model and from the
 netlist with its SPEF, and fails on a difference over 5 ps or 1% of the delay
 (see Liberty model).

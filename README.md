@@ -37,7 +37,7 @@ SIGNOFF PASS in both workloads under the release bars (31 passed each, the lock,
 frozen, goals and record checks among them) with the same figures, and passed
 every own check; a clean clone of that commit passed `.ci/run` with an empty
 HOME in 1,241 s (run ci_1_1). `signoff/pending` is empty. The commits after the
-tag add only run records and this paragraph.
+tag change only run records and documents.
 
 Release 1.0 (tag `v1.0`, commit 6baabd3) stays buildable and signed off:
 `make signoff-1.0` runs its own configuration (`signoff/sandpiper_tlb.toml`)
@@ -66,8 +66,9 @@ Open, with reasons:
   `signoff/design.toml`; its lock, design, rebuilt, size and placement checks
   passed (run config_1_0_check).
 
-The figures below come from run signoff_record_1_1 on the release 1.1 layout
-unless the table names another run. Records are in `runs/`
+The figures below come from the release run signoff_release_1_1 at commit
+7ade5b8 unless the table names another run; run signoff_record_1_1 at 92a87b4
+gave the same figures, without the teardown phase of `+test=invalidate`. Records are in `runs/`
 (`runs/signoff_release_1_1.rst`, `runs/signoff_record_1_1.rst`,
 `runs/eco_abort_ctx.rst`, `runs/eco_trial_abort_ctx.rst`, and
 `runs/final_reports.rst` for the 1.0 layout's own reports); `runs/runs.csv`
@@ -77,32 +78,32 @@ lists every run with its commit.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Core clock 1.1 GHz, setup and hold at SS, TT and FF, func and shift | met, 36 of 36 slack items in each workload; setup +26.9 ps at SS (1.0: +27.1), hold +8.2 ps at FF; through the ECO's gates 31.7 ps setup at SS and 58.9 ps hold at FF | signoff_record_1_1, eco_abort_ctx |
-| ABORT_CTX as specified, failing on the 1.0 RTL where it differs | the new phases of `+test=faults`, `+test=resets` and `+test=invalidate` pass on release 1.1; on the 1.0 RTL `+test=faults` ends with 19 errors and `+test=resets` with 6 | signoff_record_1_1 (bench, gatesim), eco bench runs |
-| ECO: only the logic difference at the existing registers, nothing moved | 24 cells added, 12 removed, 0 moved, 0 of 1.0's resized, 98 nets routed again (goals at most 28, 12, 0, 0 and 108, set from the trial round); ports, pins, pin order, outline, clock tree and placement frozen | signoff_record_1_1 (frozen, goals), eco_trial_abort_ctx |
+| Core clock 1.1 GHz, setup and hold at SS, TT and FF, func and shift | met, 36 of 36 slack items in each workload; setup +26.9 ps at SS (1.0: +27.1), hold +8.2 ps at FF; through the ECO's gates 31.7 ps setup at SS and 58.9 ps hold at FF | signoff_release_1_1, eco_abort_ctx |
+| ABORT_CTX as specified, failing on the 1.0 RTL where it differs | the new phases of `+test=faults`, `+test=resets` and `+test=invalidate` pass on release 1.1; on the 1.0 RTL `+test=faults` ends with 19 errors and `+test=resets` with 6 | signoff_release_1_1 (bench, gatesim), eco bench runs |
+| ECO: only the logic difference at the existing registers, nothing moved | 24 cells added, 12 removed, 0 moved, 0 of 1.0's resized, 98 nets routed again (goals at most 28, 12, 0, 0 and 108, set from the trial round); ports, pins, pin order, outline, clock tree and placement frozen | signoff_release_1_1 (frozen, goals), eco_trial_abort_ctx |
 | 1.0 rebuilt byte for byte | stage stamps equal to route_eco's, final netlist SHA-256 equal to signoff_release_1_0's | eco_trial_abort_ctx |
 | Micro-TLB hit rate, at least 4.0 a cycle | 4.000 | bench `+test=utlb_hit_rate` |
 | Main-TLB hit rate over four banks, at least 4.0 a cycle | 4.000 | bench `+test=mtlb_hit_rate` |
 | Micro-TLB hit latency 1, main-TLB hit latency at most 9 | 1 and 6 | bench `+test=utlb_hit_latency`, `+test=mtlb_hit_latency` |
 | Outline 2:1, 52% starting utilization | 231.12 x 115.56 um, 52.25%, frozen | route_eco (floorplan stage) |
 | SLVT at most 28% of cells | 2.4% | route_eco |
-| Signal routing M1 to M7, M8 and M9 power only | met, no router violation, no overflow | signoff_record_1_1, route_eco, eco_abort_ctx |
-| DRC and LVS | pass (no class beyond a stock block's) | signoff_record_1_1 |
-| Static IR drop, functional at most 2.4% (3% at 1.25x) | 1.39% VDD, 1.21% VSS at 61.5 mW (estimate: SRAM power from Liberty, at least the specification's) | signoff_record_1_1 |
-| Static IR drop, shift at most 3% | 0.38% VDD, 0.33% VSS at 22.8 mW (estimate, as above) | signoff_record_1_1 |
-| Slew, capacitance, fanout, port buffers | pass, 13 of 13 | signoff_record_1_1 |
-| Port budgets and constraints | pass in both workloads: sdc 22 of 22, constrained 19, exceptions 3, clocks 22 | signoff_record_1_1 |
-| 24 chains within 5% | 584 to 608 flops, ratio 1.041 (unchanged by the ECO) | signoff_record_1_1 (`make final-check`) |
-| Four groups, each 24 to 26% of flops | 24.71 to 25.68% | signoff_record_1_1 (`make final-check`) |
-| Stagger 250 ps within 10% per step | SS 240.8, 258.3, 251.8 ps; FF 255.1, 267.5, 257.1 ps (within 0.1 ps of 1.0) | clock_checks_1_1 (`make clock-checks`) |
-| Skew across the clk registers of the four trees | 27.4 ps at SS, 21.1 ps at FF (limit 45.5; 1.0: 27.4 and 21.4) | clock_checks_1_1 |
-| Insertion delay for the chip's trees | clk group means 358.9 to 362.2 ps at SS, 219.6 to 222.2 ps at FF; hclk 223.7 ps at SS, 127.7 ps at FF (within 0.1 ps of 1.0) | clock_checks_1_1 |
-| About 50,000 instances after scan insertion | 50,807 cells in the patched RTL's synthesis (1.0: 50,446); 65,239 placed cells (1.0: 65,227) | signoff_record_1_1 |
-| Scan shift through every chain on the final netlist | pass, bench `+test=shift` in gate simulation on the final netlist | signoff_record_1_1 |
-| Coverage of lines and branches, 90% | 99.2% lines, 97.4% branches on the patched RTL | signoff_record_1_1 |
-| No control output unknown after reset (four-state simulation) | pass on the patched RTL | signoff_record_1_1 (`make sim-x`) |
-| Mutants caught by the bench | 30 of 30 in all modules, 18 of 20 in control logic; the survivors 96 and 106 are 1.0's, equivalent at the ports (`runs/mutant_tests.rst`) | signoff_record_1_1 |
-| Hand-off views | LEF, pin order and scan group map equal to 1.0's; Liberty and SDC per mode and corner in `views/abort_ctx/`; rebuilt 11 of 11; view check passes | signoff_record_1_1 |
+| Signal routing M1 to M7, M8 and M9 power only | met, no router violation, no overflow | signoff_release_1_1, route_eco, eco_abort_ctx |
+| DRC and LVS | pass (no class beyond a stock block's) | signoff_release_1_1 |
+| Static IR drop, functional at most 2.4% (3% at 1.25x) | 1.39% VDD, 1.21% VSS at 61.5 mW (estimate: SRAM power from Liberty, at least the specification's) | signoff_release_1_1 |
+| Static IR drop, shift at most 3% | 0.38% VDD, 0.33% VSS at 22.8 mW (estimate, as above) | signoff_release_1_1 |
+| Slew, capacitance, fanout, port buffers | pass, 13 of 13 | signoff_release_1_1 |
+| Port budgets and constraints | pass in both workloads: sdc 22 of 22, constrained 19, exceptions 3, clocks 22 | signoff_release_1_1 |
+| 24 chains within 5% | 584 to 608 flops, ratio 1.041 (unchanged by the ECO) | signoff_release_1_1 (`make final-check`) |
+| Four groups, each 24 to 26% of flops | 24.71 to 25.68% | signoff_release_1_1 (`make final-check`) |
+| Stagger 250 ps within 10% per step | SS 240.8, 258.3, 251.8 ps; FF 255.1, 267.5, 257.1 ps (within 0.1 ps of 1.0) | signoff_release_1_1 (`make clock-checks`) |
+| Skew across the clk registers of the four trees | 27.4 ps at SS, 21.1 ps at FF (limit 45.5; 1.0: 27.4 and 21.4) | signoff_release_1_1 (`make clock-checks`) |
+| Insertion delay for the chip's trees | clk group means 358.9 to 362.2 ps at SS, 219.6 to 222.2 ps at FF; hclk 223.7 ps at SS, 127.7 ps at FF (within 0.1 ps of 1.0) | signoff_release_1_1 (`make clock-checks`) |
+| About 50,000 instances after scan insertion | 50,807 cells in the patched RTL's synthesis (1.0: 50,446); 65,239 placed cells (1.0: 65,227) | signoff_release_1_1 |
+| Scan shift through every chain on the final netlist | pass, bench `+test=shift` in gate simulation on the final netlist | signoff_release_1_1 |
+| Coverage of lines and branches, 90% | 99.2% lines, 97.4% branches on the patched RTL | signoff_release_1_1 |
+| No control output unknown after reset (four-state simulation) | pass on the patched RTL | signoff_release_1_1 (`make sim-x`) |
+| Mutants caught by the bench | 30 of 30 in all modules, 18 of 20 in control logic; the survivors 96 and 106 are 1.0's, equivalent at the ports (`runs/mutant_tests.rst`) | signoff_release_1_1 |
+| Hand-off views | LEF, pin order and scan group map equal to 1.0's; Liberty and SDC per mode and corner in `views/abort_ctx/`; rebuilt 11 of 11; view check passes | signoff_release_1_1 |
 | Liberty models time the ports as the netlist does (5 ps or 1%) | met, 20 of 20 class lines: outputs within 1.7 ps, input setup within 0.12 ps and hold within 0.01 ps, `axi_arready` raised as in 1.0 | model_check_1_1 (`make model-check`) |
 
 ## Using the repository
@@ -117,8 +118,8 @@ release 1.1, synthesis, the floorplan and placement with
 their checks, the equivalence of the placed netlist with the RTL, the early
 sign-off on the placed layout, the floorplan and scan check, and the bad-input
 cases of the floorplan, scan, clock, view and four-state checks and of the
-model correction. It took 17.5 minutes on four threads on a clean clone (run
-ci_1_1_pre).
+model correction. On four threads it took 17.5 and 20.7 minutes on clean
+clones, each beside a sign-off run (runs ci_1_1_pre and ci_1_1).
 
 The release run is `make signoff`. From an empty build folder it synthesizes
 and lays out release 1.0, applies the patches to a copy, synthesizes it, runs
