@@ -29,6 +29,10 @@ ECO_DESIGN := eco/$(ECO)/design.json
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_ORIGINALS := $(RTL) $(wildcard rtl/macros/*.v) $(wildcard tb/*.sv) model/tlb_ref_pkg.sv
 
+# the date in each release's GDS, that of its release commit, so that a rebuild gives the same bytes
+GDS_DATE_1_0 := 2026-12-26T03:47:59
+GDS_DATE_1_1 := 2026-12-26T10:22:44
+
 # the release that the sign-off, the hand-off views and the own checks refer to
 RELEASE ?= 1.1
 CONFIG_1_0 := signoff/sandpiper_tlb.toml

@@ -11,11 +11,11 @@ write_verilog -remove_cells [concat $fill_cells $tap_cell] $::env(FLOW_OUT).v
 
 # gds
 # The kit's cell layouts replace the abstracts of the DEF. The sram macros have none, so their cells
-# stay empty.
+# stay empty. The release's date stands in for the time of writing.
 exec klayout -zz -r flow/gds_merge.py -rd tech=$layout_tech \
     -rd lefs=[join [concat [list $tech_lef] $cell_lefs [lmap macro $macro_cells {string cat $platform/lef/ $macro .lef}]]] \
     -rd cells=[join $cell_gds] -rd layout=$::env(FLOW_OUT).def -rd top=$design_top -rd allow_empty=$gds_allow_empty \
-    -rd out=$::env(FLOW_OUT).gds >@ stdout 2>@ stderr
+    -rd date=$::env(FLOW_GDS_DATE) -rd out=$::env(FLOW_OUT).gds >@ stdout 2>@ stderr
 
 # timing on extracted parasitics
 set_extraction_rules_file $extraction_rules

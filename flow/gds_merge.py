@@ -1,10 +1,12 @@
+import datetime
 import re
+import struct
 import sys
 
 import pya
 
 # Variables come from klayout -rd: tech (the kit's .lyt), lefs and cells (space-separated paths),
-# layout (the final DEF), top, allow_empty (a regular expression) and out.
+# layout (the final DEF), top, allow_empty (a regular expression), date and out.
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
@@ -40,5 +42,30 @@ if missing:
 if empty:
     print(f"left empty as abstracts without layout: {', '.join(sorted(empty))}")
 
-merged.write(out)
-print(f"wrote {out} with {sum(1 for _ in merged.each_cell())} cells")
+# The library and every cell carry the given date instead of the time of writing, so that a rebuild
+# gives the same bytes.
+stamp = datetime.datetime.fromisoformat(date)
+stamp_fields = [stamp.year, stamp.month, stamp.day, stamp.hour, stamp.minute, stamp.second] * 2
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+merged.write(out, save_options)
+
+with open(out, "rb") as stream:
+    data = bytearray(stream.read())
+dated = 0
+position = 0
+while position < len(data):
+    length, kind = struct.unpack_from(">HH", data, position)
+    if length < 4:
+        sys.exit(f"{out}: record of {length} bytes at offset {position}")
+    if kind in (0x0102, 0x0502):
+        if length != 28:
+            sys.exit(f"{out}: date record of {length} bytes at offset {position}")
+        struct.pack_into(">12H", data, position + 4, *stamp_fields)
+        dated += 1
+    position += length
+with open(out, "wb") as stream:
+    stream.write(data)
+
+print(f"wrote {out} with {sum(1 for _ in merged.each_cell())} cells, {dated} records dated {stamp.isoformat()}")
