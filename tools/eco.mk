@@ -97,8 +97,9 @@ $(ECO_ROUTE_DB) $(ECO_LAYOUT)/2_route.def &: $(ECO_LAYOUT)/2_route.sha256
 	@grep -E '^eco route:' $(ECO_LAYOUT)/2_route.log
 
 $(ECO_LAYOUT)/3_final.sha256: $(ECO_ROUTE_DB) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py $(FLOW_SHARED) $(FLOW_SDC) FORCE
-	$(call stamp,$@,$(ECO_ROUTE_DB) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py $(FLOW_SHARED) $(FLOW_SDC),$(FLOW_SETTINGS))
+	$(call stamp,$@,$(ECO_ROUTE_DB) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py $(FLOW_SHARED) $(FLOW_SDC),$(FLOW_SETTINGS) $(GDS_DATE_1_1))
 
+$(ECO_FINAL_GDS) $(ECO_FINAL_DEF): export FLOW_GDS_DATE := $(GDS_DATE_1_1)
 $(ECO_FINAL_GDS) $(ECO_FINAL_DEF) &: $(ECO_LAYOUT)/3_final.sha256
 	@rm -f $(ECO_FINAL_GDS)
 	$(call run_stage,$(FLOW_SCRIPTS)/finish.tcl,$(ECO_ROUTE_DB),$(ECO_LAYOUT)/3_final)

@@ -149,10 +149,11 @@ $(ECO_DB) $(FLOW_DIR)/5_eco.def &: $(FLOW_DIR)/5_eco.sha256
 	$(call run_stage,$(FLOW_SCRIPTS)/eco.tcl,$(ROUTED_DB),$(FLOW_DIR)/5_eco)
 
 $(FLOW_DIR)/6_final.sha256: $(ECO_DB) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py $(FLOW_SHARED) $(FLOW_SDC) FORCE
-	$(call stamp,$@,$(ECO_DB) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py $(FLOW_SHARED) $(FLOW_SDC),$(FLOW_SETTINGS))
+	$(call stamp,$@,$(ECO_DB) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py $(FLOW_SHARED) $(FLOW_SDC),$(FLOW_SETTINGS) $(GDS_DATE_1_0))
 
 $(FLOW_DIR)/6_final.odb: $(FINAL_DEF) ;
 
+$(FINAL_GDS) $(FINAL_DEF): export FLOW_GDS_DATE := $(GDS_DATE_1_0)
 $(FINAL_GDS) $(FINAL_DEF) &: $(FLOW_DIR)/6_final.sha256
 	@rm -f $(FINAL_GDS)
 	$(call run_stage,$(FLOW_SCRIPTS)/finish.tcl,$(ECO_DB),$(FLOW_DIR)/6_final)
