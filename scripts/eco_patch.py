@@ -6,8 +6,11 @@ taken from the resynthesized netlist down to the first nets whose function
 already exists in the routed netlist, and only the gates above those nets are
 added. Functions are compared by simulation over the cones' support, with random
 patterns and with single-variable flips from several base patterns, so that
-wide compares, which random patterns leave at 0, are told apart. The result is
-proved afterwards by an equivalence check of the whole netlist.
+wide compares, which random patterns leave at 0, are told apart. Each changed
+register's patched next state is then proved against the resynthesized one,
+exhaustively over a small support and by an SMT solver above that, and the cones
+of registers that fail are built again with every match proved. The whole
+patched netlist is proved afterwards by an equivalence check.
 """
 
 import argparse
