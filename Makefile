@@ -58,6 +58,7 @@ endif
 -include tools/views.mk
 -include tools/model_check.mk
 -include tools/eco.mk
+-include tools/replacement.mk
 -include model/model.mk
 
 # sign-off

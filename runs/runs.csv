@@ -57,3 +57,4 @@ config_1_0_check,2026-12-26,2ef89ad,signoff,,,,,,,,signoff run signoff/sandpiper
 signoff_record_1_1,2026-12-26,92a87b4,signoff,26.9,0.0,8.2,0,0,10429.5,65239,make signoff (--record) of the ECO configuration on the ECO database: SIGNOFF PASS in both workloads (30 passed each incl. lock frozen goals; record not applicable as it wrote the rows); 7754 s; own checks pass; power 61.51/22.84 mW; drop func 1.39/1.21% shift 0.38/0.33%
 ci_1_1,2026-12-26,7ade5b8,ci,,,,,,,,clean clone of 7ade5b8 (the release 1.1 commit): .ci/run with an empty HOME passed in 1241 s beside the release run's timing audit (bench checks of 1.0 and of the patched copy, flow through placement, equivalence, early sign-off, bad-input cases)
 signoff_release_1_1,2026-12-26,7ade5b8,signoff,26.9,0.0,8.2,0,0,10429.5,65239,make signoff SIGNOFF_FLAGS=--release from a clean checkout of 7ade5b8 (tag v1.1) beside the locked files: 1.0 and the ECO rebuilt byte for byte; SIGNOFF PASS in both workloads (31 passed each incl. lock frozen goals record); own checks pass; 9929 s; checkout left clean
+mtlb_replacement,2026-12-26,3f08482-dirty,model,,,,,,,,make replacement replacement-test replacement-cost: the main-TLB victim as built against invalid-first with one LRU bit a set; replay of 4 random-test traces against the RTL with no disagreement; 8 to 19% fewer walks with (b) on BVH-like streams; no difference beyond seed spread on the random test; (b) costs 512 flops and about 529 um2
