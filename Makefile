@@ -59,6 +59,8 @@ endif
 -include tools/model_check.mk
 -include tools/eco.mk
 -include tools/replacement.mk
+-include tools/seeds.mk
+-include tools/mutants.mk
 -include model/model.mk
 
 # sign-off
@@ -159,8 +161,8 @@ $(addprefix $(ECO_SRC)/,$(ECO_ORIGINALS)): $(ECO_SRC)/applied ;
 
 # continuous integration
 .PHONY: ci
-ci: signoff-bench signoff-bench-eco placed-checks equivalence signoff-early floorplan-check floorplan-check-test \
-	scan-check-test clock-checks-test views-check-test sim-x-test model-o2o-test
+ci: signoff-bench signoff-bench-eco seeds seeds-test invalidate-mutants placed-checks equivalence signoff-early \
+	floorplan-check floorplan-check-test scan-check-test clock-checks-test views-check-test sim-x-test model-o2o-test
 
 .PHONY: clean
 clean:

@@ -282,6 +282,69 @@ RTL, with the same method (E). E5 was found later by the message model.
      - Message model run ``messages_inv_ctx_first`` (the earlier order) must
        fail, ``messages_abort_ctx`` passes.
 
+After release 1.1
+-----------------
+
+The work after release 1.1 (a regression of every bench run over many seeds,
+the invalidation phase and a measurement of the main-TLB replacement, with no
+layout change) was reviewed with the same method (G). It first proposed shift
+constraints in a clock-level form to shorten the timing audit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The proposed port form (shift ports against ``scan_clk`` at the pin)
+       was tried during 1.0 (run signoff_func_final) and failed the sign-off's
+       shift port budgets, which count a port's delay from the mean clock
+       arrival at its registers: an input into group 0 read about 1.21 to
+       2.71 ns against 1.5 to 3.0 ns. The audit's two hours go to walking every
+       shift port twice (run signoff_shift_whole), not to the exceptions' pin
+       lists.
+     - serious
+     - The change is dropped, and the shift constraints keep their
+       signed-off form.
+     - none needed
+   * - G2
+     - The proposed comparison of the two forms could not run as written:
+       ``scan_trim`` is set once a timer session from the corner's role, so a
+       session holding SS and FF times FF at the slow trim.
+     - serious
+     - Moot with G1.
+     - none
+   * - G3
+     - Placing one page a set in the phase "an invalidation leaves the entries
+       it does not match" would remove the only check that a main-TLB
+       invalidation spares an unmatched entry. An INV_PAGE that ignores the
+       context, or a sweep write that clears both ways of a set, shows only as
+       an extra walk, and no other phase forbids descriptor reads after an
+       invalidation. The phase as it stood already missed both, since it never
+       requested the invalidated page's twin.
+     - serious
+     - The phase keeps the context-2 twin in the set of the page that
+       INV_PAGE removes, confirms both resident before the invalidation, and
+       requests the twin with descriptor reads forbidden from a port that has
+       never held it.
+     - The phase over 30 seeds in CI (``make seeds``). RTL mutants of both
+       faults caught by it (``make invalidate-mutants``).
+   * - G4
+     - Editing the locked 1.0 bench in place fails the lock, runs a bench
+       under the 1.0 configuration that its record never ran, and can break
+       the context of the 1.1 bench patch's hunk in ``test_invalidate``, which
+       stops the patched copy and the ECO.
+     - serious
+     - The bench change is a patch in ``eco/abort_ctx/`` applied after the
+       release 1.1 bench patch. The 1.0 bench stays, with its failing seeds
+       listed.
+     - Lock check. A clean rebuild of the patched copy and the ECO database
+       byte for byte.
+
 Status on the final layout
 --------------------------
 

@@ -128,6 +128,26 @@ Sizes are from the macro LEF views. Every macro blocks M1 to M4 and has its
 signal and power pins on M4, with the signal pins along its long west edge in
 the R0 orientation.
 
+Main-TLB replacement
+--------------------
+
+*Sandpiper-TLB interface* leaves free which entry a fill replaces. As built,
+each bank has one victim bit, which the core reset clears and every fill into
+the bank inverts, whatever its set. It does not read the valid bits, and
+neither a hit nor a sweep moves it. A fill can therefore evict a live entry
+while the other way of its set is empty (8.0% of the fills in four runs of the
+random test), and a bench check must never expect two pages of one set to stay
+resident.
+
+Invalid-first with one LRU bit a set was measured against it on the same
+traces (run mtlb_replacement). It takes 8 to 19% fewer walks on BVH-like page
+streams with staggered scene bases, and shows no difference beyond the spread
+between seeds on the random test. It would cost 512 flops (the 64-bit entry has
+no spare bit, and a write on every hit would take the next lookup's cycle of the
+single-port macro), about 4% of the block's area, and no change to the hit
+latency. The sweep can point a set's bit at a way that it clears, so a fill
+needs no read of the valid bits.
+
 Pipeline
 --------
 
