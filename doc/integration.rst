@@ -101,7 +101,9 @@ loaded, because with two the fast view takes the slow clock arrivals.
    * - GDS
      - ``sandpiper_tlb.gds``
      - full layout with the standard cells merged. The eleven SRAM macros are
-       placed as empty cells of their own names.
+       placed as empty cells of their own names. The library and cell records
+       carry the release commit's date (2026-12-26 03:47:59 for 1.0, 10:22:44
+       for 1.1), not the time of writing, so a rebuild gives the same bytes.
    * - LEF
      - ``sandpiper_tlb.lef``
      - outline, signal pins with their layers, obstructions over the whole

@@ -58,3 +58,10 @@ signoff_record_1_1,2026-12-26,92a87b4,signoff,26.9,0.0,8.2,0,0,10429.5,65239,mak
 ci_1_1,2026-12-26,7ade5b8,ci,,,,,,,,clean clone of 7ade5b8 (the release 1.1 commit): .ci/run with an empty HOME passed in 1241 s beside the release run's timing audit (bench checks of 1.0 and of the patched copy, flow through placement, equivalence, early sign-off, bad-input cases)
 signoff_release_1_1,2026-12-26,7ade5b8,signoff,26.9,0.0,8.2,0,0,10429.5,65239,make signoff SIGNOFF_FLAGS=--release from a clean checkout of 7ade5b8 (tag v1.1) beside the locked files: 1.0 and the ECO rebuilt byte for byte; SIGNOFF PASS in both workloads (31 passed each incl. lock frozen goals record); own checks pass; 9929 s; checkout left clean
 mtlb_replacement,2026-12-26,3f08482-dirty,model,,,,,,,,make replacement replacement-test replacement-cost: the main-TLB victim as built against invalid-first with one LRU bit a set; replay of 4 random-test traces against the RTL with no disagreement; 8 to 19% fewer walks with (b) on BVH-like streams; no difference beyond seed spread on the random test; (b) costs 512 flops and about 529 um2
+gds_date,2026-12-26,c23299b,final,,,,,,,,GDS library and cell records written with the release commit's date: the rebuilt 1.0 and 1.1 GDS differ from the earlier builds only in the 266 date records; DEF/database/netlist unchanged; two writes and a clean rebuild give the same SHA-256 (1.0 a8ebe474..., 1.1 2364ec9b...)
+seeds_30,2026-12-26,ce06d49,bench,,,,,,,,make seeds: 12 runs x seeds 1-30 x 2 benches = 720 runs in 108 s on 8 jobs; 4 failures all listed (1.0 collide 17 and invalidate 6 7 9); each traced to a fill replacing the other page of its set (bench fault)
+seeds_200,2026-12-26,ce06d49,bench,,,,,,,,make seeds SEEDS=200 SEEDS_BENCHES=1.1: 2400 runs in 440 s on 8 jobs; none fails
+invalidate_mutants,2026-12-26,ce06d49,bench,,,,,,,,make invalidate-mutants seeds 1-10: unmutated copy passes; context-blind INV_PAGE and sweep clearing both ways each fail every seed (20 of 20)
+invalidate_mutants_old,2026-12-26,3f08482-dirty,bench,,,,,,,,make invalidate-mutants on the patched copy without bench_regression.patch seeds 1-5: 0 of 10 mutant runs fail (the old phase never requested the twin)
+bench_eco_regression,2026-12-26,ce06d49,bench,,,,,,,,make signoff-bench-eco with bench_regression.patch: lock design bench coverage mutants pass; lines 99.16% branches 97.65% (before 99.16/97.44); mutants 100%/90%
+ci_regression,2026-12-26,dbf2f81,ci,,,,,,,,clean clone of dbf2f81: .ci/run with an empty HOME passed in 1434 s (make -j 2) beside the 1.0 sign-off's timing audit
