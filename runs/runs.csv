@@ -65,3 +65,5 @@ invalidate_mutants,2026-12-26,ce06d49,bench,,,,,,,,make invalidate-mutants seeds
 invalidate_mutants_old,2026-12-26,3f08482-dirty,bench,,,,,,,,make invalidate-mutants on the patched copy without bench_regression.patch seeds 1-5: 0 of 10 mutant runs fail (the old phase never requested the twin)
 bench_eco_regression,2026-12-26,ce06d49,bench,,,,,,,,make signoff-bench-eco with bench_regression.patch: lock design bench coverage mutants pass; lines 99.16% branches 97.65% (before 99.16/97.44); mutants 100%/90%
 ci_regression,2026-12-26,dbf2f81,ci,,,,,,,,clean clone of dbf2f81: .ci/run with an empty HOME passed in 1434 s (make -j 2) beside the 1.0 sign-off's timing audit
+signoff_record_1_0,2026-12-26,b96950f,signoff,27.1,0.0,8.2,0,0,10428.2,65227,make signoff-1.0 (--record) from a clean checkout of b96950f beside the locked files with an empty build folder: first whole run of the 1.0 configuration since design.toml; SIGNOFF PASS in both workloads (29 passed each; lock 3/3; rebuilt 11/11); figures equal the recorded rows; own checks pass; 10228 s; GDS a8ebe474...
+ci_regression_2,2026-12-26,70cdfe4,ci,,,,,,,,clean clone of 70cdfe4: .ci/run (nproc/4 = 3 targets at once) with an empty HOME passed in 943 s beside the timing audit of run signoff_regression_1_1; seed sweep 720 runs matched the list; invalidate mutants 10 of 10 fail
