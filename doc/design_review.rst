@@ -381,6 +381,16 @@ Release 1.1's findings were run on the patched RTL and the ECO database:
      - ``messages_inv_ctx_first`` fails as required; the teardown phase of
        ``+test=invalidate`` passes, and a copy with the earlier order failed
      - model_abort_ctx, signoff_release_1_1
+   * - G3
+     - the fixed phase passes over seeds 1 to 30 in CI and over 1 to 200; the
+       context-blind INV_PAGE and the sweep that clears both ways fail it at
+       every seed (20 of 20), and the old phase missed both (0 of 10)
+     - seeds_30, seeds_200, invalidate_mutants, invalidate_mutants_old
+   * - G4
+     - the lock passes with the 1.0 bench unchanged; the patched copy and the
+       ECO database were rebuilt from an empty build folder byte for byte
+       (DEF, netlist, SPEF and the eight text views)
+     - signoff_regression_1_1, signoff_record_1_0
 
 Release 1.0's findings were run on its final RTL and layout
 (runs signoff_release, mutant_status, model_r3 and route_eco). Their bench runs

@@ -67,3 +67,4 @@ bench_eco_regression,2026-12-26,ce06d49,bench,,,,,,,,make signoff-bench-eco with
 ci_regression,2026-12-26,dbf2f81,ci,,,,,,,,clean clone of dbf2f81: .ci/run with an empty HOME passed in 1434 s (make -j 2) beside the 1.0 sign-off's timing audit
 signoff_record_1_0,2026-12-26,b96950f,signoff,27.1,0.0,8.2,0,0,10428.2,65227,make signoff-1.0 (--record) from a clean checkout of b96950f beside the locked files with an empty build folder: first whole run of the 1.0 configuration since design.toml; SIGNOFF PASS in both workloads (29 passed each; lock 3/3; rebuilt 11/11); figures equal the recorded rows; own checks pass; 10228 s; GDS a8ebe474...
 ci_regression_2,2026-12-26,70cdfe4,ci,,,,,,,,clean clone of 70cdfe4: .ci/run (nproc/4 = 3 targets at once) with an empty HOME passed in 943 s beside the timing audit of run signoff_regression_1_1; seed sweep 720 runs matched the list; invalidate mutants 10 of 10 fail
+signoff_regression_1_1,2026-12-26,70cdfe4,signoff,26.9,0.0,8.2,0,0,10429.5,65239,make signoff (--record) of the ECO configuration from a clean checkout of 70cdfe4 (build filled by make in that checkout at dbf2f81; no stage input changed): SIGNOFF PASS in both workloads (30 passed each incl. lock rebuilt frozen goals); own checks pass; 7576 s; DEF netlist SPEF and text views byte for byte as signoff_release_1_1; GDS 2364ec9b... (dated); lines 99.16% branches 97.65%

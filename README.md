@@ -13,35 +13,69 @@ with full scan in 24 chains and four staggered shift-clock groups.
 
 ![Routed layout](doc/layout.png)
 
-**Status: release 1.1 (tag `v1.1`), signed off.** Release 1.1 adds one
-software command, ABORT_CTX (CMD operation 6), which answers every parked
-request of a context with ABORTED in one scan of the replay queue, so that a
-driver can tear a context down without one ABORT for every faulted page
-(`doc/interface.rst`, Replay queue and Context teardown). It was made as a
-functional ECO on the signed-off 1.0 routed database: the 1.0 RTL, testbench
-and scripts are unchanged and make still rebuilds the 1.0 database byte for
-byte; the RTL, testbench and reference-model changes are patches in
-`eco/abort_ctx/` that make applies to a copy; and a scripted stage adds only
-the logic difference at the existing registers (24 cells added, 12 removed, 0
-moved, 98 nets routed again; runs eco_abort_ctx and eco_trial_abort_ctx). Ports,
-pins, pin order, outline, clock tree and placement are 1.0's, and so are the
-LEF, pin order and scan group map; the Liberty models and SDC of 1.1 are in
-`views/abort_ctx/`. The ECO's sign-off configuration
-(`signoff/sandpiper_tlb_abort_ctx.toml`) gave SIGNOFF PASS in both workloads in
-run signoff_record_1_1 (`make signoff` at commit 92a87b4, 129 minutes on 15
-cores, with the lock, frozen and goals checks), and every own check passed on
-the ECO database. The release run, `make signoff SIGNOFF_FLAGS=--release` from
-a clean checkout of the tagged commit 7ade5b8 with an empty build folder (run
-signoff_release_1_1, 166 minutes), rebuilt 1.0 and the ECO byte for byte, gave
-SIGNOFF PASS in both workloads under the release bars (31 passed each, the lock,
-frozen, goals and record checks among them) with the same figures, and passed
-every own check; a clean clone of that commit passed `.ci/run` with an empty
-HOME in 1,241 s (run ci_1_1). `signoff/pending` is empty. The commits after the
-tag change only run records and documents.
+**Status: release 1.1, signed off.** Release 1.1 adds one software command,
+ABORT_CTX (CMD operation 6), which answers every parked request of a context
+with ABORTED in one scan of the replay queue, so that a driver can tear a
+context down without one ABORT for every faulted page (`doc/interface.rst`,
+Replay queue and Context teardown). It was made as a functional ECO on the
+signed-off 1.0 routed database: the 1.0 RTL, testbench and scripts are
+unchanged and make still rebuilds the 1.0 database byte for byte; the RTL,
+testbench and reference-model changes are patches in `eco/abort_ctx/` that make
+applies to a copy; and a scripted stage adds only the logic difference at the
+existing registers (24 cells added, 12 removed, 0 moved, 98 nets routed again;
+runs eco_abort_ctx and eco_trial_abort_ctx). Ports, pins, pin order, outline,
+clock tree and placement are 1.0's, and so are the LEF, pin order and scan
+group map; the Liberty models and SDC of 1.1 are in `views/abort_ctx/`.
 
-Release 1.0 (tag `v1.0`, commit 6baabd3) stays buildable and signed off:
-`make signoff-1.0` runs its own configuration (`signoff/sandpiper_tlb.toml`)
-on the 1.0 database, and its record is `runs/signoff_release_1_0.rst`.
+A checkout holds no tags, so a release is checked out by its commit
+(`git checkout 7ade5b8`). Every release's database is rebuilt by `make` from
+its commit.
+
+| Release | Commit | Sign-off run | What it is |
+|---|---|---|---|
+| 1.0 | 9cacd0f (record and README 6baabd3) | signoff_release_1_0 (release bars); signoff_record_1_0 (`make signoff-1.0` at b96950f) | the block |
+| 1.1 | 7ade5b8 | signoff_release_1_1 (release bars) | ABORT_CTX as an ECO on the 1.0 database |
+| 1.1, current bench | 70cdfe4 | signoff_regression_1_1 (`make signoff` at 70cdfe4) | the same database and views; the bench patch `bench_regression.patch` on top of 1.1's, and the GDS written with a fixed date |
+
+Release 1.1 was signed off by `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of 7ade5b8 with an empty build folder (run signoff_release_1_1,
+166 minutes on 15 cores): SIGNOFF PASS in both workloads of the ECO's
+configuration (`signoff/sandpiper_tlb_abort_ctx.toml`) under the release bars,
+31 passed each with the lock, frozen, goals and record checks, and every own
+check passed on the ECO database. Since then the bench of the patched copy has
+a second patch (below) and the GDS is written with a fixed date. A clean
+checkout of 70cdfe4 ran `make signoff` on a build folder that make had filled
+from empty in that checkout (run signoff_regression_1_1, 126 minutes): SIGNOFF PASS in both workloads, 30 passed each with the lock,
+rebuilt, frozen and goals checks, every own check passed, and the figures equal
+signoff_release_1_1's except the bench's coverage (branches 97.65%, from
+97.44%). The database, netlist, SPEF and the eight text views came out byte for
+byte as in signoff_release_1_1, and the GDS differs only in its 266 date
+records (SHA-256 in `runs/signoff_regression_1_1.rst`). Release 1.0's
+configuration was run whole with `make signoff-1.0` from a clean checkout of
+b96950f (run signoff_record_1_0): SIGNOFF PASS in both workloads (29 passed
+each, lock and rebuilt among them) with the figures of signoff_release_1_0, and
+every own check passed.
+`signoff/pending` is empty.
+
+Every bench run is also run over seeds 1 to 30 on both releases' benches in
+`make ci` (`make seeds`), against a list of known failures
+(`tests/cases/seed_sweep/known_failures.csv`). The six listed runs are all of
+the locked 1.0 bench (`+test=invalidate` seeds 6, 7, 9 and `+test=collide`
+seeds 17, 119, 124), and each was traced to a bench fault: a phase that
+forbids descriptor reads expected two pages of one main-TLB set to stay
+resident, while which entry a fill replaces is free in the specification. The
+patched copy's bench fixes them in `eco/abort_ctx/bench_regression.patch`,
+applied after the release 1.1 bench patch, together with checks that rested on
+a response-path depth, a new case of a miss that meets a RESUME, and both
+resets overlapping a command; its 2,400 runs over 200 seeds all pass (run
+seeds_200). The fixed invalidation phase catches RTL mutants of a
+context-blind INV_PAGE and of a sweep that clears both ways of a set, which
+the old phase missed (`make invalidate-mutants`, runs invalidate_mutants and
+invalidate_mutants_old). Records: `runs/seed_sweep.rst`. The main TLB's
+replacement as built was measured against invalid-first with one LRU bit a
+set (`runs/mtlb_replacement.rst`, run mtlb_replacement): 8 to 19% fewer walks
+on BVH-like page streams for 512 flops and about 4% of the area, no difference
+on the bench's random traffic. No RTL was changed.
 
 Open, with reasons:
 
@@ -52,25 +86,36 @@ Open, with reasons:
   found the raised 1.0 FF table within 0.03 ps of the netlist at input slews up
   to 160 ps (run model_o2o_slew); the clock-slew axis is compared by no check.
 - The shift-mode timing audit of the sign-off takes about two hours a workload
-  (about 125 minutes in signoff_record_1_1), and no faster form of the shift
-  constraints was tried.
+  (about 125 minutes in signoff_record_1_1). The shift constraints keep their
+  signed-off form: the clock-level port form was tried during 1.0 and fails the
+  sign-off's shift port budgets (`doc/design_review.rst`, G1).
 - The Murphi models keep one-entry queues and leave out the settling cycles and
   INV_ALL; the context-abort runs use one walker, no resets and one page per
   context (`doc/protocol_models.rst`).
-- `+test=invalidate` run with seeds 6, 7 or 9 (the run list gives it none)
-  fails in its phase "an invalidation leaves the entries it does not match",
-  with descriptor reads where every request should hit the main TLB, on the
-  1.0 bench and RTL as on 1.1's. The cause, the bench's choice of pages or the
-  RTL, was not looked into.
-- Release 1.0's configuration was not run whole after its design part moved to
-  `signoff/design.toml`; its lock, design, rebuilt, size and placement checks
-  passed (run config_1_0_check).
+- The specification says that misses to one page that meet a walk in flight
+  join it. The RTL joins a miss only before the walk has read its leaf and
+  while the walker holds fewer than four requests, and otherwise walks again.
+  Answers are right either way, and no run fails on it; it was found by reading
+  the RTL, not by a test, and is left for the specification or a later ECO.
+- Bench checks that still rest on what the specification leaves free (a
+  micro-TLB fill taking a free entry, eight walkers at work together, eight
+  level-2 walk-cache entries staying resident, fixed waits before counts) are
+  listed in `runs/seed_sweep.rst`. None failed over 200 seeds.
+- The bench seeds its random draws with `$urandom(seed)` in one process. Under
+  Verilator, which the sign-off uses, that changes every draw; under a
+  simulator that keeps one random stream a process, most draws ignore `+seed`.
+- Coverage of the patched copy is 99.16% of lines and 97.65% of branches
+  (1.0: 99.79% and 98.08%). What is left is unreachable in specified operation
+  or reached only from an unused state code before reset; the difference from
+  1.0 is in `default` arms that 1.0's random-start runs happened to reach
+  (`runs/seed_sweep.rst`).
 
 The figures below come from the release run signoff_release_1_1 at commit
-7ade5b8 unless the table names another run; run signoff_record_1_1 at 92a87b4
-gave the same figures, without the teardown phase of `+test=invalidate`. Records are in `runs/`
-(`runs/signoff_release_1_1.rst`, `runs/signoff_record_1_1.rst`,
-`runs/eco_abort_ctx.rst`, `runs/eco_trial_abort_ctx.rst`, and
+7ade5b8 unless the table names another run; run signoff_regression_1_1 at 70cdfe4 gave the
+same timing, power and drop figures. Records are in `runs/`
+(`runs/signoff_regression_1_1.rst`, `runs/signoff_release_1_1.rst`,
+`runs/signoff_record_1_1.rst`, `runs/eco_abort_ctx.rst`,
+`runs/eco_trial_abort_ctx.rst`, `runs/signoff_record_1_0.rst`, and
 `runs/final_reports.rst` for the 1.0 layout's own reports); `runs/runs.csv`
 lists every run with its commit.
 
@@ -100,9 +145,12 @@ lists every run with its commit.
 | Insertion delay for the chip's trees | clk group means 358.9 to 362.2 ps at SS, 219.6 to 222.2 ps at FF; hclk 223.7 ps at SS, 127.7 ps at FF (within 0.1 ps of 1.0) | signoff_release_1_1 (`make clock-checks`) |
 | About 50,000 instances after scan insertion | 50,807 cells in the patched RTL's synthesis (1.0: 50,446); 65,239 placed cells (1.0: 65,227) | signoff_release_1_1 |
 | Scan shift through every chain on the final netlist | pass, bench `+test=shift` in gate simulation on the final netlist | signoff_release_1_1 |
-| Coverage of lines and branches, 90% | 99.2% lines, 97.4% branches on the patched RTL | signoff_release_1_1 |
+| Coverage of lines and branches, 90% | 99.2% lines, 97.7% branches on the patched RTL with the current bench (as released: 99.2%, 97.4%) | signoff_regression_1_1 |
 | No control output unknown after reset (four-state simulation) | pass on the patched RTL | signoff_release_1_1 (`make sim-x`) |
-| Mutants caught by the bench | 30 of 30 in all modules, 18 of 20 in control logic; the survivors 96 and 106 are 1.0's, equivalent at the ports (`runs/mutant_tests.rst`) | signoff_release_1_1 |
+| Mutants caught by the bench | 30 of 30 in all modules, 18 of 20 in control logic; the survivors 96 and 106 are 1.0's, equivalent at the ports (`runs/mutant_tests.rst`) | signoff_regression_1_1 |
+| Every bench run over seeds 1 to 30, both releases | 720 runs; 4 fail, all listed (1.0 bench: invalidate 6, 7, 9, collide 17), each traced to a bench fault | seeds_30 (`make seeds`) |
+| The patched copy's bench over 200 seeds | 2,400 runs, none fails | seeds_200 |
+| Invalidation phase catches a context-blind INV_PAGE and a sweep that clears both ways | both mutants fail every seed (20 of 20); the old phase missed both (0 of 10) | invalidate_mutants, invalidate_mutants_old |
 | Hand-off views | LEF, pin order and scan group map equal to 1.0's; Liberty and SDC per mode and corner in `views/abort_ctx/`; rebuilt 11 of 11; view check passes | signoff_release_1_1 |
 | Liberty models time the ports as the netlist does (5 ps or 1%) | met, 20 of 20 class lines: outputs within 1.7 ps, input setup within 0.12 ps and hold within 0.01 ps, `axi_arready` raised as in 1.0 | model_check_1_1 (`make model-check`) |
 
@@ -114,12 +162,17 @@ The test command, run by `.ci/run`, is
 
 It runs the sign-off command on the RTL and testbench (`lock`, `design`,
 `bench`, `coverage`, `mutants`) of release 1.0 and of the patched copy of
-release 1.1, synthesis, the floorplan and placement with
-their checks, the equivalence of the placed netlist with the RTL, the early
-sign-off on the placed layout, the floorplan and scan check, and the bad-input
-cases of the floorplan, scan, clock, view and four-state checks and of the
-model correction. On four threads it took 17.5 and 20.7 minutes on clean
-clones, each beside a sign-off run (runs ci_1_1_pre and ci_1_1).
+release 1.1, every bench run of both releases over seeds 1 to 30 against the
+known failures, the invalidation mutants, synthesis, the floorplan and
+placement with their checks, the equivalence of the placed netlist with the
+RTL, the early sign-off on the placed layout, the floorplan and scan check, and
+the bad-input cases of the seed sweep, the floorplan, scan, clock, view and
+four-state checks and of the model correction. `.ci/run` runs a quarter as
+many targets at once as there are cores, each on four threads. A clean clone
+of 70cdfe4 passed `.ci/run` with an empty HOME in 943 s (15.7 minutes) on 15
+cores, three targets at once, beside the timing audit of a sign-off run (run
+ci_regression_2); with two at once, a clone of dbf2f81 took 1,434 s (run
+ci_regression).
 
 The release run is `make signoff`. From an empty build folder it synthesizes
 and lays out release 1.0, applies the patches to a copy, synthesizes it, runs
@@ -149,6 +202,9 @@ recording.
 | `make sim-x`, `make sim-x-test` | four-state simulation in which no control output may be unknown after reset, and its bad-design case |
 | `make views-release` | copies the built text views into `views/abort_ctx/` (release 1.1) or `views/` (`RELEASE=1.0`), which the sign-off compares with each build |
 | `make signoff`, `make signoff-1.0`, `make signoff-shift` | the release run above, the same for release 1.0, or the shift workload alone |
+| `make seeds`, `make seeds-test` | every run of both releases' run lists over seeds 1 to `SEEDS` (30) on 8 jobs against `tests/cases/seed_sweep/known_failures.csv`, and its bad-input case |
+| `make invalidate-mutants` | the two invalidation mutants of the patched RTL, each of which `+test=invalidate` must fail at every seed |
+| `make replacement`, `make replacement-test`, `make replacement-cost` | the main-TLB replacement study: traces of the random test, their replay against the RTL and both policies (outside CI) |
 | `make model` | the Murphi models of fault, replay and invalidation ordering (outside CI) |
 | `make -f tools/sim.mk sim` | the twelve testbench runs on release 1.0 |
 | `make eco-sources` and `make sim SIM_DESIGN=eco/abort_ctx/design.json SIM_DIR=build/eco/abort_ctx/sim` | the twelve runs of the patched testbench on release 1.1 |
