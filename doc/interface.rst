@@ -269,7 +269,9 @@ Reads to L2 (AXI4)
 ------------------
 
 The block is an AXI4 read master with one outstanding read for each walker and at
-most eight in all. Each read is one 8-byte beat of one descriptor.
+most eight in all. Each read is one 8-byte beat of one descriptor. The block has
+eight walkers, so up to eight walks are in flight at once, and a miss that needs
+a walk waits while all eight are busy.
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +399,8 @@ Main TLB and micro-TLBs
 Each port's micro-TLB is fully associative and holds 14 entries. A fill of a
 page that the micro-TLB already holds replaces that entry, so the 14 entries
 always hold 14 different pages, and a request whose page is held is answered
-with latency 1. A request
+with latency 1. A fill of another page takes a free entry while there is one,
+so a port that touches at most 14 pages after an invalidation keeps them all. A request
 that misses its port's micro-TLB goes to main-TLB bank ``VPN[1:0]``,
 set ``VPN[8:2]``. A main-TLB hit answers the request and fills the port's
 micro-TLB. A main-TLB miss goes to the walkers; misses with the same context and

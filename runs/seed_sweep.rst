@@ -84,12 +84,14 @@ bench patch. It changes the bench as follows.
   walk whose descriptor read is never answered, in six orders, and requires
   CMD_LOST clear, or set where a core reset follows a fabric reset.
 
-Checks that still rest on what the specification leaves free, not changed:
-micro-TLB phases that fill 14 entries and expect each fill to take a free
-entry; phases that expect eight walkers to work at once; one phase that expects
-eight level-2 walk-cache entries to stay resident together; fixed waits of 400
-to 3,000 cycles before counts and answers are checked. None failed in the
-sweeps below.
+Two more checks rested on what the specification did not state, and the RTL
+guarantees both: micro-TLB phases that fill 14 entries expect each fill to take
+a free entry, and several phases expect eight walkers to work at once.
+*Sandpiper-TLB interface* now states both (sections Main TLB and micro-TLBs,
+and Reads to L2). Checks that still rest on what it leaves free, not changed:
+one phase that expects eight level-2 walk-cache entries to stay resident
+together, and fixed waits of 400 to 3,000 cycles before counts and answers are
+checked. None failed in the sweeps below.
 
 Runs
 ----

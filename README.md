@@ -97,10 +97,11 @@ Open, with reasons:
   while the walker holds fewer than four requests, and otherwise walks again.
   Answers are right either way, and no run fails on it; it was found by reading
   the RTL, not by a test, and is left for the specification or a later ECO.
-- Bench checks that still rest on what the specification leaves free (a
-  micro-TLB fill taking a free entry, eight walkers at work together, eight
+- Bench checks that still rest on what the specification leaves free (eight
   level-2 walk-cache entries staying resident, fixed waits before counts) are
-  listed in `runs/seed_sweep.rst`. None failed over 200 seeds.
+  listed in `runs/seed_sweep.rst`. None failed over 200 seeds. A micro-TLB fill
+  taking a free entry and eight walkers at work together, which the RTL
+  guarantees, are now stated in the specification.
 - The bench seeds its random draws with `$urandom(seed)` in one process. Under
   Verilator, which the sign-off uses, that changes every draw; under a
   simulator that keeps one random stream a process, most draws ignore `+seed`.
