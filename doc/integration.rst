@@ -737,9 +737,10 @@ Resets
 ------
 
 Both resets are active low and asynchronous at the pin. Each is synchronized
-inside its own domain by three flops, so the chip can assert and release it at
-any time. The minimum lengths hold with both clocks running and are the
-specification's (*Sandpiper-TLB interface*, section "Clocks and resets").
+inside its own domain by three flops, so the chip can assert and release it
+asynchronously to every clock, within the minimum lengths. These hold with both
+clocks running and are the specification's (*Sandpiper-TLB interface*, section
+"Clocks and resets").
 
 .. list-table::
    :header-rows: 1
@@ -757,6 +758,8 @@ specification's (*Sandpiper-TLB interface*, section "Clocks and resets").
      - fabric
      - 8 cycles of ``hclk``
      - ``ahb_hreadyout`` is 1 while ``hresetn`` is low
+
+Once released, ``hresetn`` stays high for at least 4 cycles of ``hclk``.
 
 The two resets may be released in either order. The L2 port and the
 fault-record receiver must be reset with the same ``rst_n`` as the block,

@@ -28,12 +28,11 @@ Clocks and resets
        selects the stagger taps. ``scan_out`` is 0 in the RTL; the chains are
        stitched in the layout.
 
-Both resets may be asserted and released at any time, asynchronously to every
-clock. Each is synchronized inside its own domain by three flops. The second
-stage clears the registers that drive the domain's handshake outputs, and the
-third stage clears the rest of the domain, so a port's ready and valid outputs
-are low from one edge before the logic behind them is reset until after it has
-left reset.
+Both resets may be asserted and released asynchronously to every clock. Each
+is synchronized inside its own domain by three flops. The second stage clears
+the registers that drive the domain's handshake outputs, and the third stage
+clears the rest of the domain, so a port's ready and valid outputs are low from
+one edge before the logic behind them is reset until after it has left reset.
 
 Minimum reset lengths, with both clocks running:
 
@@ -52,6 +51,8 @@ Minimum reset lengths, with both clocks running:
      - 8 cycles of ``hclk``
      - the fabric synchronizer (3 edges) and the AHB-Lite slave
 
+Once released, ``hresetn`` stays high for at least 4 cycles of ``hclk``.
+
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -62,7 +63,8 @@ which carry data only. It does not clear the table bases held in the core
 domain, nor the fabric registers.
 
 While ``rst_n`` is low, and until the sweep below has ended, ``tpN_req_ready``,
-``tpN_rsp_valid``, ``axi_arvalid``, ``axi_rready`` and ``flt_valid`` are 0.
+``tpN_rsp_valid``, ``axi_arvalid`` and ``flt_valid`` are 0. ``axi_rready`` is 0
+while the core domain is in reset.
 A read that was outstanding on AXI4 when the reset came is abandoned; the L2
 port is reset with the same ``rst_n``, so no beat for it arrives afterwards.
 
@@ -76,14 +78,17 @@ Fabric reset (``hresetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A fabric reset clears the AHB-Lite slave, the fabric copies of the table bases
-(they read 0 afterwards), and the status flags. A command already handed to the
-core runs to completion there; the fabric reports the block busy until the core
-has finished it, so the first command written after a fabric reset never
-overlaps an old one. A command that the fabric reset withdraws before the core
-has taken it is lost without CMD_LOST. Software must therefore repeat every
-command whose completion it did not see, in particular a RESUME or ABORT, or the
-requests parked for that page are never answered. Traffic on the traversal, AXI4 and fault ports continues
-undisturbed through a fabric reset.
+and CMD_VPN_LO and CMD_VPN_HI (they read 0 afterwards), and the status flags.
+FAULT_STATUS reads 0 after a fabric reset until it follows the core again, at
+most 10 cycles of ``hclk`` and 7 of ``clk`` after ``hresetn`` rises. A command
+already handed to the core runs to completion there; the fabric reports the
+block busy until the core has finished it, so the first command written after a
+fabric reset never overlaps an old one. A command that the fabric reset
+withdraws before the core has taken it is lost without CMD_LOST. Software must
+therefore repeat every command whose completion it did not see, in particular a
+RESUME or ABORT, or the requests parked for that page are never answered.
+Traffic on the traversal, AXI4 and fault ports continues undisturbed through a
+fabric reset.
 
 ``ahb_hreadyout`` is 1 while ``hresetn`` is low, as AHB-Lite requires. A
 transfer whose address phase arrives after ``hresetn`` rises but before the
@@ -190,8 +195,13 @@ request (E0) to the edge that loads the response into the output register, that
 is, the first edge at which ``tpN_rsp_valid`` is 1 for it.
 
 * A micro-TLB hit, and a misaligned request, have latency 1 when the output
-  register is free or being emptied on that edge.
-* A main-TLB hit has latency 6 without contention, and at most 9.
+  register is free or being emptied on that edge. Hits and misaligned requests
+  of one port load in the order in which they were accepted, so the rule holds
+  for one that finds none of them waiting ahead of it.
+* A main-TLB hit has latency 6 when no other request uses its bank or its port's
+  return path, and at most 9 when it meets only micro-TLB hits of its own port
+  with ``tpN_rsp_ready`` at 1. Other requests on its bank, or other responses to
+  its port, can delay it without bound.
 * Each port accepts one request a cycle while its requests hit the micro-TLB and
   ``tpN_rsp_ready`` is held at 1, so the block sustains four translations a
   cycle. The same holds for main-TLB hits whose four requests of each cycle fall
@@ -202,7 +212,9 @@ once it is high. When a main-TLB result, walk result or ABORTED or BUS_ERROR
 response is waiting for the output register, ``tpN_req_ready`` goes to 0 and
 stays 0 until the requests already accepted have left the lookup stage and that
 waiting response has been loaded. This keeps the response queue draining when
-the port offers hits continuously with any pattern of ``tpN_rsp_ready``.
+the port offers hits continuously with any pattern of ``tpN_rsp_ready``. A
+response that waits for ``tpN_rsp_ready`` holds the shared return path, so it
+can delay main-TLB hits and walk results of every port until it is taken.
 
 Addresses and page tables
 -------------------------
@@ -264,6 +276,8 @@ with a fault, and the request is parked, in these cases:
    * - 3
      - LEAF_AT_L0
      - T is 0 at level 0
+
+A leaf at level 0 is LEAF_AT_L0 whatever its R.
 
 Reads to L2 (AXI4)
 ------------------
@@ -336,7 +350,8 @@ records for one page. A miss never joins a walk that has already faulted.
    * - 63:46
      - 0
 
-While ``flt_ready`` is 0, records wait inside their walkers, which stay busy.
+While ``flt_ready`` is 0, two records wait in the fault channel and later ones
+inside their walkers, which stay busy.
 
 Replay queue
 ~~~~~~~~~~~~
@@ -404,7 +419,8 @@ so a port that touches at most 14 pages after an invalidation keeps them all. A 
 that misses its port's micro-TLB goes to main-TLB bank ``VPN[1:0]``,
 set ``VPN[8:2]``. A main-TLB hit answers the request and fills the port's
 micro-TLB. A main-TLB miss goes to the walkers; misses with the same context and
-VPN that meet while a walk is in flight join that walk and are answered by it.
+VPN that meet while a walk has not yet read the descriptor that ends it join
+that walk and are answered by it. A miss that comes later walks again.
 A successful walk fills the main TLB at the 4 KiB index that missed, with the
 page's size, and the micro-TLB of each port whose request it answers. Copies of
 one large page can therefore stand in several sets and several micro-TLBs.
@@ -442,10 +458,11 @@ When the command starts, main-TLB lookups and walk starts are held. Lookups and
 walks already in flight finish and answer their requests, but fill nothing.
 Walks that have faulted and wait for a replay slot, and misses that wait for a
 walker, hold no translation and are not waited for. After the in-flight work has
-drained, every set of each bank (128) and of the walk cache (256) is read and
-its matching entries written invalid. The held lookups and walks then go on and
-the command is acknowledged. Every response whose walk or lookup started after
-the acknowledge uses only entries and descriptors from after the invalidation.
+drained, the sweep takes at most 768 cycles of ``clk`` (384 for INV_ALL). It
+writes the matching entries of every set of each bank (128) and of the walk
+cache (256) invalid. The held lookups and walks then go on and the command is
+acknowledged. Every response whose walk or lookup started after the acknowledge
+uses only entries and descriptors from after the invalidation.
 
 Micro-TLB hits are not held: a micro-TLB is cleared on the first cycle of the
 command, and nothing refills it from work that started before.
@@ -494,8 +511,11 @@ write that is refused gets the two-cycle ERROR response.
    * - 0x050
      - FAULT_STATUS
      - R
-     - [6:0] parked requests (0 to 64), [8] replay queue full, [31:16] fault
-       records sent since the core reset, modulo 65536
+     - [6:0] parked requests (0 to 64), [8] replay queue full (64 requests
+       parked), [31:16] fault records sent since the core reset, modulo 65536
+
+Bits that the table does not list read 0 and ignore writes. CMD reads 0, and
+writes to STATUS bits 0 and 1 and to FAULT_STATUS are ignored.
 
 Operations: 1 INV_ALL, 2 INV_CTX, 3 INV_PAGE, 4 RESUME, 5 ABORT, and from
 release 1.1 6 ABORT_CTX, which reads the context and not CMD_VPN. Other codes (0
@@ -508,11 +528,12 @@ CORE_RESET is 1. BUSY rises in the data phase of an accepted write and falls whe
 the core has finished the command and the handshake has returned to idle. If
 the core domain is reset while a command is pending, the command is lost and
 CMD_LOST is set. CORE_RESET is 1 while the core domain is in reset as seen from
-``hclk``; FAULT_STATUS then reads 0. FAULT_STATUS follows the core with a delay
-of a few ``hclk`` cycles. A fault record is counted in FAULT_STATUS no sooner
-than at the third rising edge of ``hclk`` after the rising edge of ``clk`` that
-follows its transfer: a read whose address phase ends at an earlier edge of
-``hclk`` returns the count without it.
+``hclk``; FAULT_STATUS then reads 0. FAULT_STATUS follows the core with a delay.
+A fault record is counted in FAULT_STATUS no sooner than at the third rising
+edge of ``hclk`` after the rising edge of ``clk`` that follows its transfer: a
+read whose address phase ends at an earlier edge of ``hclk`` returns the count
+without it, and a read whose address phase ends 10 cycles of ``hclk`` and 7 of
+``clk`` after the transfer, or later, returns the count with it.
 
 Scan
 ----

@@ -216,9 +216,9 @@ take every free cycle of the output register when ``tpN_rsp_ready`` is 1 only on
 alternate cycles, and the waiting response would then never load.
 
 Misses leave the bank at E4 for the miss table in ``tlb_walk_unit``. A miss to a
-page that is already being walked joins that walk. A walk reads at most four
-descriptors and usually one, because the walk cache holds the level-1 and
-level-2 table descriptors. A successful walk fills the bank at the 4 KiB index
+page whose walk has not yet read the descriptor that ends it joins that walk,
+and a later miss walks again. A walk reads at most four descriptors and usually
+one, because the walk cache holds the level-1 and level-2 table descriptors. A successful walk fills the bank at the 4 KiB index
 that missed, with the page size, and fills the micro-TLB of each port it answers.
 
 Invalidation and replay
@@ -232,10 +232,13 @@ order:
 #. Main-TLB lookups and walk starts are held.
 #. ``tlb_cmd`` waits until no lookup is in a bank pipeline and no active walker
    is reading descriptors.
-#. The four banks and the walk cache read every set and write the matching
-   entries invalid. Each set takes at most two cycles because every macro has a
-   single port, so the banks finish within 256 cycles and the walk cache within
-   512.
+#. The four banks and the walk cache start their sweeps together and write the
+   matching entries of every set invalid. Every macro has a single port, and a
+   set's match is registered before it steers the write. A bank takes two cycles
+   a set, and three after a set where it clears an entry, so at most 384 cycles.
+   The walk cache takes three cycles a set for INV_CTX and INV_PAGE, which is 768
+   cycles, and one a set for INV_ALL, which is 256. INV_ALL writes every
+   walk-cache set invalid without reading it.
 #. The hold is released and the command is acknowledged.
 
 A walk that has ended in a fault and waits for the fault channel or a replay

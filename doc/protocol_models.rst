@@ -184,9 +184,9 @@ Rules settled by the models
    * - A faulted walk parks all its requests before it sends one record.
      - A record sent before parking lets a resume pass before the request is
        parked, and the request is never announced again.
-   * - A miss joins only a walk that has not yet read its leaf. A resume scan
-       frees the slot when it reads it and then hands the request to the walk
-       unit.
+   * - A miss joins only a walk that has not yet read the descriptor that
+       ends it. A resume scan frees the slot when it reads it and then hands
+       the request to the walk unit.
      - Without the reservation, a walker waiting for a slot must be able to
        use the slot the scan has just read.
    * - A micro-TLB fill removes every entry of the same page.
@@ -460,8 +460,8 @@ seen on the next edge), one walker, one bank with a set for each page, no large
 pages and three request IDs (two with two slots). The RTL's two-entry queues
 are one entry deep, and the bank's walk queue, the walk unit's eight-entry miss
 queue and its dispatch register are one miss buffer. The sequencer's settling
-cycles, the registered ``walk_busy`` and the second fault-record register are
-left out. Returns enter the port in a fixed priority rather than round-robin,
-which is safe here because one port has at most three requests outstanding.
-The starvation check is bounded by the model's size: a return that waits while
+cycles, the sweep's cycles beyond one a set, the registered ``walk_busy`` and
+the second fault-record register are left out. Returns enter the port in a
+fixed priority rather than round-robin, which is safe here because one port has
+at most three requests outstanding. The starvation check is bounded by the model's size: a return that waits while
 the output register is taken by three hits fails the run.
