@@ -31,16 +31,16 @@ endef
 FORCE:
 
 # synthesis
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := $(RELEASE_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SYNTH_INPUTS := $(RTL) constraints/func.sdc tools/synth.tcl /opt/signoff/sdc.tcl
+SYNTH_INPUTS := $(RELEASE_RTL) constraints/func.sdc tools/synth.tcl /opt/signoff/sdc.tcl
 SYNTH_SETTINGS = $(GATESYN_VERSION) $(THREADS) $(SYNTH_VT) $(SYNTH_DONT_USE) $(LIBS)
 
 # $(call synthesize,OUTPUT FOLDER,PARAMETERS[,SOURCES])
 define synthesize
 @echo "synthesis: $(1) $(2)"
 @rm -rf $(1)/stages $(1)/$(TOP).v
-@$(VIEW_ENV) SYNTH_TOP=$(TOP) SYNTH_SOURCES='$(or $(3),$(RTL))' SYNTH_SDC=constraints/func.sdc SIGNOFF_SDC_DIR=/opt/signoff \
+@$(VIEW_ENV) SYNTH_TOP=$(TOP) SYNTH_SOURCES='$(or $(3),$(RELEASE_RTL))' SYNTH_SDC=constraints/func.sdc SIGNOFF_SDC_DIR=/opt/signoff \
 	SYNTH_VT='$(SYNTH_VT)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_PARAMETERS='$(2)' SYNTH_THREADS=$(THREADS) SYNTH_OUT=$(1) \
 	$(GATESYN) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
 	|| { grep -E 'ERROR|FLOW-04' $(1)/synth.log | tail -20; exit 1; }
@@ -68,12 +68,12 @@ $(BUILD)/trial/utlb_%/$(TOP).v: $(BUILD)/trial/utlb_%/inputs.sha256
 
 # layout stages through global placement
 # Each stage lists the scripts that it sources, so that an edit of a later stage redoes nothing here.
-FLOW_DIR := $(BUILD)/flow
+FLOW_DIR := $(RELEASE_BUILD)/flow
 FLOW_SCRIPTS := flow
 FLOW_STAGE_SCRIPTS := $(wildcard $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl place.tcl cts.tcl shift_hold.tcl route.tcl eco.tcl finish.tcl views.tcl))
-# the release 1.1 stages (eco_*.tcl) run on the 1.0 database and are no input of its stages
+# the ECO stages of release 1.1 (eco_*.tcl) are no input of these stages
 FLOW_SHARED := $(filter-out $(FLOW_STAGE_SCRIPTS) $(FLOW_SCRIPTS)/eco_%.tcl,$(wildcard $(FLOW_SCRIPTS)/*.tcl))
-FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl settings.tcl setup.tcl macros.tcl pdn.tcl pins.tcl scan_swap.tcl)
+FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl settings.tcl setup.tcl macros.tcl pdn.tcl bumps.tcl pins.tcl scan_swap.tcl)
 PLACE_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,place.tcl settings.tcl setup.tcl scan.tcl)
 FLOORPLAN_DB := $(FLOW_DIR)/1_floorplan.odb
 FLOORPLAN_DEF := $(FLOW_DIR)/1_floorplan.def
@@ -149,11 +149,11 @@ $(ECO_DB) $(FLOW_DIR)/5_eco.def &: $(FLOW_DIR)/5_eco.sha256
 	$(call run_stage,$(FLOW_SCRIPTS)/eco.tcl,$(ROUTED_DB),$(FLOW_DIR)/5_eco)
 
 $(FLOW_DIR)/6_final.sha256: $(ECO_DB) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py $(FLOW_SHARED) $(FLOW_SDC) FORCE
-	$(call stamp,$@,$(ECO_DB) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py $(FLOW_SHARED) $(FLOW_SDC),$(FLOW_SETTINGS) $(GDS_DATE_1_0))
+	$(call stamp,$@,$(ECO_DB) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py $(FLOW_SHARED) $(FLOW_SDC),$(FLOW_SETTINGS) $(GDS_DATE))
 
 $(FLOW_DIR)/6_final.odb: $(FINAL_DEF) ;
 
-$(FINAL_GDS) $(FINAL_DEF): export FLOW_GDS_DATE := $(GDS_DATE_1_0)
+$(FINAL_GDS) $(FINAL_DEF): export FLOW_GDS_DATE := $(GDS_DATE)
 $(FINAL_GDS) $(FINAL_DEF) &: $(FLOW_DIR)/6_final.sha256
 	@rm -f $(FINAL_GDS)
 	$(call run_stage,$(FLOW_SCRIPTS)/finish.tcl,$(ECO_DB),$(FLOW_DIR)/6_final)
@@ -263,19 +263,19 @@ scan-check-test:
 # checker refuses inputs in its working folder and paths through a link, so each job runs in the real
 # folder with its inputs one level below. Scan outputs exist only in the layout and are taken off every
 # design, and scan_en is held at 0.
-EQ_DIR := $(BUILD)/eq
+EQ_DIR := $(RELEASE_BUILD)/eq
 
 .PHONY: equivalence
 equivalence: $(EQ_DIR)/rtl.passed $(EQ_DIR)/layout.passed
 
-$(EQ_DIR)/reference.sha256: $(RTL) FORCE
-	$(call stamp,$@,$(RTL),$(GATESYN_VERSION) $(LIBS) $(SYNTH_PARAMETERS))
+$(EQ_DIR)/reference.sha256: $(RELEASE_RTL) FORCE
+	$(call stamp,$@,$(RELEASE_RTL),$(GATESYN_VERSION) $(LIBS) $(SYNTH_PARAMETERS))
 
 $(EQ_DIR)/in/ref.v: $(EQ_DIR)/reference.sha256
 	@mkdir -p $(@D)
 	@echo "equivalence: reference"
 	@$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(LIBS)) $(addprefix -G ,$(SYNTH_PARAMETERS)) --remove-port scan_out \
-		--findings $(EQ_DIR)/findings.txt -o $@ $(RTL) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+		--findings $(EQ_DIR)/findings.txt -o $@ $(RELEASE_RTL) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 
 # $(call eq_copy,NETLIST OR DATABASE,OUTPUT)
 define eq_copy
@@ -355,3 +355,26 @@ $(EQ_DIR)/layout.passed: $(EQ_DIR)/in/synth.v $(EQ_DIR)/in/placed.v
 		|| { grep -E 'Verdict|diagnosis' check.out | tail -20; exit 1; }
 	@grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(EQ_DIR)/layout/check.out
 	@touch $@
+
+# alignment study of the chip's bump array on the routed layout (outside CI): the router's drop
+# estimate of both nets for each offset and either net on the lower-left site, a session for each x offset
+BUMP_OFFSETS_X ?= 0 10 20 30 40
+BUMP_OFFSETS_Y ?= 0 10 20 30 40
+BUMP_ACTIVITY ?= 0.2
+BUMP_LAYER_RESISTANCE ?=
+BUMP_DIR ?= $(RELEASE_BUILD)/bump_alignment
+
+.PHONY: bump-alignment
+bump-alignment: $(RELEASE_LAYOUT).def
+	@rm -rf $(BUMP_DIR) && mkdir -p $(BUMP_DIR)
+	@index=0; for offset_x in $(BUMP_OFFSETS_X); do \
+		index=$$((index + 1)); \
+		PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LAYOUT=$(RELEASE_LAYOUT).odb CHECK_CORNER=ss CHECK_SDC=constraints/func.sdc \
+			BUMP_OFFSETS_X=$$offset_x BUMP_OFFSETS_Y='$(BUMP_OFFSETS_Y)' BUMP_ACTIVITY=$(BUMP_ACTIVITY) BUMP_LAYER_RESISTANCE='$(BUMP_LAYER_RESISTANCE)' BUMP_WORK=$(BUMP_DIR)/work \
+			$(LAYPNR) -threads 2 -no_splash -log $(BUMP_DIR)/run.$$index.log -exit scripts/bump_alignment.tcl > /dev/null 2>&1 & \
+	done; wait
+	@cat $(BUMP_DIR)/run.*.log | grep '^ALIGN' | sort -k1,1 > $(BUMP_DIR)/alignments.txt
+	@test $$(wc -l < $(BUMP_DIR)/alignments.txt) -eq $$(( $(words $(BUMP_OFFSETS_X)) * $(words $(BUMP_OFFSETS_Y)) * 2 )) \
+		|| { echo "bump alignment: $$(wc -l < $(BUMP_DIR)/alignments.txt) results, not one for each alignment"; grep -h ERROR $(BUMP_DIR)/run.*.log | head; exit 1; }
+	@awk '{ worst = 0; for (i = 1; i <= NF; i++) if ($$i ~ /%$$/) { value = $$i + 0; if (value > worst) worst = value } \
+		printf "%5.2f%%  %s\n", worst, $$0 }' $(BUMP_DIR)/alignments.txt | sort -rn | tee $(BUMP_DIR)/ranked.txt | head -12

@@ -1,15 +1,15 @@
-# seed sweep of the bench runs on release 1.0 and on the patched copy of release 1.1
+# seed sweep of the bench runs on release 1.0 and on the patched copy of release 1.2
 SEEDS ?= 30
 SEEDS_JOBS ?= 8
 # seconds a run, about ten times the longest run of make sim
 SEEDS_TIMEOUT ?= 60
-SEEDS_BENCHES ?= 1.0 1.1
+SEEDS_BENCHES ?= 1.0 1.2
 SEEDS_DIR ?= $(or $(BUILD),build)/seeds
 SEEDS_KNOWN ?= tests/cases/seed_sweep/known_failures.csv
 SEEDS_BAD := tests/cases/seed_sweep_bad
 
 SEEDS_DESIGN_1.0 := design.json
-SEEDS_DESIGN_1.1 := $(or $(ECO_DESIGN),eco/abort_ctx/design.json)
+SEEDS_DESIGN_1.2 := $(or $(ECO_DESIGN),eco/release_1_2/design.json)
 
 # built by verilator and not by poppy verilate, because poppy keeps a random stream for each process
 # and the bench's +seed then reseeds only its main process, so a seed's outcome differs from the
@@ -33,7 +33,7 @@ $$(SEEDS_DIR)/$(1)/sim/bench: $$(SEEDS_SOURCES_$(1)) $$(SEEDS_DESIGN_$(1))
 	echo "seed sweep: $(1) bench built in $$$$(( $$$$(date +%s) - start )) s"
 endef
 
-$(foreach release,1.0 1.1,$(eval $(call seeds_bench,$(release))))
+$(foreach release,1.0 1.2,$(eval $(call seeds_bench,$(release))))
 
 SEEDS_EXECUTABLES := $(foreach release,$(SEEDS_BENCHES),$(SEEDS_DIR)/$(release)/sim/bench)
 

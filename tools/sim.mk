@@ -36,7 +36,7 @@ sim-build: $(SIM_DIR)/verilator/bench
 sim: $(SIM_DIR)/verilator/bench
 	@failed=0; \
 	while read -r args; do \
-		name=$$(echo "$$args" | sed 's/ +period_ns=.*//; s/^+//; s/ +/,/g'); \
+		name=$$(echo "$$args" | sed 's/ +period_ns=.*//; s#=[^ ]*/#=#g; s/^+//; s/ +/,/g'); \
 		start=$$(date +%s.%N); \
 		$(SIM_DIR)/verilator/bench $$args > $(SIM_DIR)/run.$$name.log 2>&1; \
 		verdict=$$(grep -v '^- \|^$$' $(SIM_DIR)/run.$$name.log | tail -1); \
@@ -61,7 +61,7 @@ $(SIM_DIR)/poppy/files.f: $(SIM_SOURCES) $(SIM_DESIGN)
 sim-poppy: $(SIM_DIR)/poppy/files.f
 	@failed=0; \
 	while read -r args; do \
-		name=$$(echo "$$args" | sed 's/ +period_ns=.*//; s/^+//; s/ +/,/g'); \
+		name=$$(echo "$$args" | sed 's/ +period_ns=.*//; s#=[^ ]*/#=#g; s/^+//; s/ +/,/g'); \
 		poppy sim -f $< $(POPPY_FLAGS) $$args > $(SIM_DIR)/poppy/run.$$name.log 2>&1; \
 		code=$$?; \
 		verdict=$$(grep -o 'BENCH \(PASS\|FAIL\).*' $(SIM_DIR)/poppy/run.$$name.log | tail -1); \

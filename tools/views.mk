@@ -58,11 +58,9 @@ $(VIEWS_DIR)/$(TOP).scan_map.txt: $(VIEW_LAYOUT).layout.checked
 	{ echo "# $(VIEW_NOTE)"; cat $(VIEW_LAYOUT).scan_map.txt; } > $@
 
 # text views of the release, committed and compared with each build by the sign-off: 1.0's in views/,
-# 1.1's timing models in views/abort_ctx/ beside them, since its abstract, pins and scan map are 1.0's
-VIEW_TEXT := $(VIEW_LIBS) $(VIEW_LIBS:.lib=.sdc)
-ifeq ($(RELEASE),1.0)
-VIEW_TEXT += $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).pins.txt $(VIEWS_DIR)/$(TOP).scan_map.txt
-endif
+# those of release 1.2 in views/release_1_2/
+VIEW_TEXT := $(VIEW_LIBS) $(VIEW_LIBS:.lib=.sdc) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).pins.txt \
+	$(VIEWS_DIR)/$(TOP).scan_map.txt
 
 .PHONY: views-release
 views-release: $(VIEW_TEXT)
