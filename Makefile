@@ -21,46 +21,49 @@ TRIAL_ENTRIES := 4 8 16
 # layout
 FLOW_SDC := constraints/func.sdc
 
-# release 1.1: context abort, a patch of the 1.0 rtl, bench and reference model, applied to a copy
-ECO := abort_ctx
+# release 1.2: release 1.1's patches (the context abort) and the fixes of release 1.2, applied to a
+# copy of the 1.0 sources and laid out anew
+ECO := release_1_2
 ECO_DIR := $(BUILD)/eco/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := eco/$(ECO)/design.json
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/abort_ctx/*.patch)) $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_ORIGINALS := $(RTL) $(wildcard rtl/macros/*.v) $(wildcard tb/*.sv) model/tlb_ref_pkg.sv
 
-# the date in each release's GDS, that of its release commit, so that a rebuild gives the same bytes
+# the date in each release's GDS, fixed for the release, so that a rebuild gives the same bytes
 GDS_DATE_1_0 := 2026-12-26T03:47:59
-GDS_DATE_1_1 := 2026-12-26T10:22:44
+GDS_DATE_1_2 := 2026-12-27T12:00:00
 
-# the release that the sign-off, the hand-off views and the own checks refer to
-RELEASE ?= 1.1
+# the release that the layout, the sign-off, the hand-off views and the own checks refer to
+RELEASE ?= 1.2
 CONFIG_1_0 := signoff/sandpiper_tlb.toml
 CONFIG_ECO := signoff/sandpiper_tlb_$(ECO).toml
 ifeq ($(RELEASE),1.0)
 CONFIG := $(CONFIG_1_0)
 RELEASE_DESIGN := design.json
-RELEASE_LAYOUT := $(BUILD)/flow/6_final
 RELEASE_BUILD := $(BUILD)
 RELEASE_VIEWS := views
-else ifeq ($(RELEASE),1.1)
+GDS_DATE := $(GDS_DATE_1_0)
+else ifeq ($(RELEASE),1.2)
 CONFIG := $(CONFIG_ECO)
 RELEASE_DESIGN := $(ECO_DESIGN)
-RELEASE_LAYOUT := $(ECO_DIR)/layout/3_final
 RELEASE_BUILD := $(ECO_DIR)
 RELEASE_VIEWS := views/$(ECO)
+GDS_DATE := $(GDS_DATE_1_2)
 else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.0 or 1.2, not $(RELEASE))
 endif
+RELEASE_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RELEASE_DESIGN))
+RELEASE_LAYOUT := $(RELEASE_BUILD)/flow/6_final
 
 -include tools/flow.mk
 -include tools/sim.mk
 -include tools/views.mk
 -include tools/model_check.mk
--include tools/eco.mk
 -include tools/replacement.mk
 -include tools/seeds.mk
 -include tools/mutants.mk
+-include tools/scan_dead.mk
 -include model/model.mk
 
 # sign-off
@@ -76,15 +79,14 @@ signoff-bench-eco: $(ECO_SRC)/applied
 	signoff run $(CONFIG_ECO) -j $(THREADS) --only $(BENCH_CHECKS) --out $(ECO_DIR)/signoff/bench
 
 signoff-early: $(PLACED_DEF)
-	signoff run $(CONFIG_1_0) -j $(THREADS) --early $(PLACED_DEF)
+	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF)
 
-# the release run: the layout of the release (for 1.1 the 1.0 database rebuilt and the ECO on it) and
-# its views, then both workloads side by side on half the cores each, recorded in runs/signoff.csv,
+# the release run: the layout of the release and its views, then both workloads side by side on half the cores each, recorded in runs/signoff.csv,
 # then the project's own checks of that layout: the four-state reset check, clock skew, insertion
 # delay and stagger, the floorplan, scan groups and chains, the hand-off views, and the Liberty models
 # against the netlist. Every part runs; the target fails if any part fails or cannot run.
 # SIGNOFF_FLAGS=--release applies the release bars instead of recording. RELEASE=1.0 signs off the
-# 1.0 database with its own configuration (make signoff-1.0).
+# 1.0 layout with its own configuration (make signoff-1.0).
 SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) / 2 > 1 ? $$(nproc) / 2 : 1 )))
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_OWN := sim-x clock-checks final-check views-check model-check
@@ -114,9 +116,11 @@ signoff-shift: $(RELEASE_LAYOUT).gds
 	signoff run $(CONFIG) -j $(THREADS) -D workload=shift
 
 # power settings for sign-off, from the floorplan's bump feed points
+POWER_CONFIG_PREFIX := $(if $(filter 1.0,$(RELEASE)),power,power_$(ECO))
+
 .PHONY: power-config
 power-config: $(FLOORPLAN_DB)
-	tclsh scripts/power_config.tcl $(FLOW_DIR)/1_floorplan.sources.toml signoff $(PLATFORM_DIR)
+	tclsh scripts/power_config.tcl $(FLOW_DIR)/1_floorplan.sources.toml signoff $(PLATFORM_DIR) $(POWER_CONFIG_PREFIX)
 
 # the model correction of the views (scripts/model_o2o.py) raises the listed inputs' tables as expected,
 # and refuses each list that it cannot place, leaving the model as it was
@@ -166,4 +170,4 @@ ci: signoff-bench signoff-bench-eco seeds seeds-test invalidate-mutants placed-c
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/trial $(BUILD)/flow $(BUILD)/eq
+	rm -rf $(BUILD)/synth $(BUILD)/trial $(BUILD)/flow $(BUILD)/eq $(ECO_DIR)

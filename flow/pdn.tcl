@@ -38,51 +38,24 @@ add_pdn_connect -grid sram -layers {M5 M6}
 pdngen -feed_rail_ends
 
 # bump feed points
-# Bumps of each rail stand 50 um apart, the two rails offset by half a pitch in both directions and the
-# array centred on the die. Each bump feeds every M9 strap of its own net under its footprint, over the
-# footprint's whole length: one feed point for each feed_point_step of it.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set core [$block getCoreArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+# The chip's bump array has a 50 um pitch and carries both rails, VDD and VSS on alternate sites in
+# both directions. It is not centred on each block, so the feed points take the array's alignment to
+# the die that gave the largest drop (bump_offset_x, bump_offset_y, bump_first_net). A site feeds the
+# block when its centre lies on the die. Each bump feeds every M9 strap of its own net under its
+# footprint, over the footprint's whole length: one feed point for each feed_point_step of it.
+source flow/bumps.tcl
+set points [bump_feed_points [ord::get_db_block] $bump_offset_x $bump_offset_y $bump_first_net]
 set feed_points {}
-foreach net {VDD VSS} shift {0.0 0.5} {
-    set straps {}
-    foreach wire [[$block findNet $net] getSWires] {
-        foreach box [$wire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-                lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            }
-        }
-    }
-    set start_x [expr {$centre_x + $shift * $bump_pitch}]
-    set start_y [expr {$centre_y + $shift * $bump_pitch}]
-    set first_x [expr {$start_x + ceil(([$die xMin] / double($dbu) - $start_x) / $bump_pitch) * $bump_pitch}]
-    set first_y [expr {$start_y + ceil(([$die yMin] / double($dbu) - $start_y) / $bump_pitch) * $bump_pitch}]
-    set points {}
-    for {set bump_x $first_x} {$bump_x <= [$die xMax] / double($dbu)} {set bump_x [expr {$bump_x + $bump_pitch}]} {
-        for {set bump_y $first_y} {$bump_y <= [$die yMax] / double($dbu)} {set bump_y [expr {$bump_y + $bump_pitch}]} {
-            foreach strap_x [lsort -real -unique $straps] {
-                if {abs($strap_x - $bump_x) > $bump_footprint / 2.0} {
-                    continue
-                }
-                set steps [expr {int(round($bump_footprint / $feed_point_step))}]
-                for {set step 0} {$step < $steps} {incr step} {
-                    set y [expr {$bump_y - $bump_footprint / 2.0 + ($step + 0.5) * $feed_point_step}]
-                    if {$y >= [$core yMin] / double($dbu) && $y <= [$core yMax] / double($dbu)} {
-                        lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
-                    }
-                }
-            }
-        }
-    }
-    if {[llength $points] == 0} {
+foreach net {VDD VSS} {
+    if {[llength [dict get $points $net]] == 0} {
         error "no M9 strap of $net lies under a bump"
     }
-    puts "bump feed points of $net: [llength $points]"
-    lappend feed_points "sources.$net = \[[join $points {, }]\]"
+    puts "feed points of $net: [llength [dict get $points $net]]"
+    set entries {}
+    foreach point [dict get $points $net] {
+        lappend entries [format {["M9", %.3f, %.3f]} {*}$point]
+    }
+    lappend feed_points "sources.$net = \[[join $entries {, }]\]"
 }
 set stream [open $::env(FLOW_OUT).sources.toml w]
 puts $stream [join $feed_points \n]

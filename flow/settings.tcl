@@ -61,14 +61,16 @@ set south_pin_pitch 0.4
 # power grid
 # Widths and pitches come from the plan's static-drop budget (Power grid and IR drop). The functional
 # workload draws about 60 mW (95 mA at the slow corner's 0.63 V) from a 231 x 116 um block, and the
-# drop at its own power must stay within 2.4%, 15 mV. M5 and M6 straps every 5.4 um keep the run along
-# each rail and each macro's M5 straps short; M7 every 5.4 um is cheap, since the signals use under a
-# quarter of its tracks. M8 and M9 carry no signals: straps at the deck's largest width (2 um) every
-# 6.25 um cover 64% of each layer, and every bump footprint holds two or three straps of its own net.
+# drop at its own power must stay within 2.4%, 15 mV. The chip's bumps leave a strip of about 50 um
+# without a bump of one net, so current runs far in the lower layers. M5 straps every 2.7 um keep the
+# run along each rail short, M6 every 5.4 um keeps each macro's M5 straps short, and M7 is wide, since
+# the signals use under a quarter of its tracks. M8 and M9 carry no signals: straps at the deck's
+# largest width (2 um) every 6.25 um cover 64% of each layer, and every bump footprint holds two or
+# three straps of its own net.
 set rail_width 0.018
-set strap_m5 {width 0.12 spacing 0.312 pitch 5.4 offset 2.7}
+set strap_m5 {width 0.12 spacing 0.312 pitch 2.7 offset 1.35}
 set strap_m6 {width 0.288 spacing 0.384 pitch 5.4 offset 2.7}
-set strap_m7 {width 0.544 spacing 0.544 pitch 5.4 offset 2.7}
+set strap_m7 {width 0.816 spacing 0.544 pitch 5.4 offset 2.7}
 set strap_m8 {width 2.0 spacing 1.125 pitch 6.25 offset 2.0}
 set strap_m9 {width 2.0 spacing 1.125 pitch 6.25 offset 2.0}
 set macro_strap_m5 {width 0.12 spacing 0.312 pitch 2.16 offset 0.54}
@@ -78,6 +80,11 @@ set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
 set bump_pitch 50.0
 set bump_footprint 16.0
+# alignment of the chip's array to the die: its lower-left site and that site's net, the worst of the
+# alignment study (run bump_alignment), which leaves two rows of sites over the die
+set bump_offset_x 40.0
+set bump_offset_y 49.9
+set bump_first_net VSS
 # feed points along each M9 strap under a bump, one for each 2 um of the footprint
 set feed_point_step 2.0
 

@@ -3,6 +3,7 @@ import argparse
 import csv
 import json
 import os
+import re
 import shlex
 import signal
 import subprocess
@@ -40,7 +41,8 @@ def design_runs(design_path, start_state):
     for entry in design['bench']['plusargs']:
         words = [word for word in entry.split() if not word.startswith('+seed=')]
         random_start = start_state in words
-        name_words = ['random_start' if word == start_state else word.lstrip('+') for word in words]
+        # a data file given as a plusarg names the run by its file name
+        name_words = ['random_start' if word == start_state else re.sub(r'=.*/', '=', word.lstrip('+')) for word in words]
         name = '+'.join(word.removeprefix('test=') for word in name_words)
         runs.append({'name': name, 'words': words, 'random_start': random_start, 'period': period})
     names = [run['name'] for run in runs]
