@@ -202,9 +202,9 @@ is, the first edge at which ``tpN_rsp_valid`` is 1 for it.
   return path, and at most 9 when it meets only micro-TLB hits of its own port
   with ``tpN_rsp_ready`` at 1. Other requests on its bank, or other responses to
   its port, can delay it without bound.
-* Each port accepts one request a cycle while its requests hit the micro-TLB and
-  ``tpN_rsp_ready`` is held at 1, so the block sustains four translations a
-  cycle. The same holds for main-TLB hits whose four requests of each cycle fall
+* Each port accepts one request a cycle while its requests hit the micro-TLB,
+  ``tpN_rsp_ready`` is held at 1 and at most four of its misses wait to pass to
+  the main TLB, so the block sustains four translations a cycle. The same holds for main-TLB hits whose four requests of each cycle fall
   on four different banks.
 
 ``tpN_req_ready`` is a registered output. Two requests can be held behind it
@@ -212,8 +212,11 @@ once it is high. When a main-TLB result, walk result or ABORTED or BUS_ERROR
 response is waiting for the output register, ``tpN_req_ready`` goes to 0 and
 stays 0 until the requests already accepted have left the lookup stage and that
 waiting response has been loaded. This keeps the response queue draining when
-the port offers hits continuously with any pattern of ``tpN_rsp_ready``. A
-response that waits for ``tpN_rsp_ready`` holds the shared return path, so it
+the port offers hits continuously with any pattern of ``tpN_rsp_ready``. A port
+holds at most six accepted requests whose response has not been loaded into the
+output register and which have not passed to the main TLB, and
+``tpN_req_ready`` is 0 after an edge that leaves six such requests in the port.
+A micro-TLB hit never waits for a miss of its port. A response that waits for ``tpN_rsp_ready`` holds the shared return path, so it
 can delay main-TLB hits and walk results of every port until it is taken.
 
 Addresses and page tables
@@ -320,7 +323,8 @@ The signals that AXI4 has and the block does not drive are tied by the
 integration: ARLEN 0, ARSIZE 3 (8 bytes), ARBURST INCR, ARCACHE 0, ARPROT 0,
 ARLOCK 0, ARQOS 0; RLAST is not read. Read data may return in any order between
 IDs. A walk that ends with BUS_ERROR fills nothing and parks nothing: each of its
-requests is answered with BUS_ERROR.
+requests is answered with BUS_ERROR. A walk writes its table descriptors into the
+walk cache only after its last read.
 
 Fault record
 ------------
@@ -372,8 +376,9 @@ has passed its slot (for example the result of a walk of the same page that was
 in flight when software made the page resident) stays parked and is announced by
 its own fault record, so software sees the page again.
 
-Resumed requests and new misses to the same page may walk at the same time; the
-order in which they are answered is free.
+A resumed request joins a walk of its page as a miss does. Resumed requests and
+new misses to the same page may walk at the same time; the order in which they
+are answered is free.
 
 Release 1.1 adds ``ABORT_CTX(ctx)``, which removes every parked request of that
 context, whatever its VPN, and answers each with status ABORTED on its own port,
@@ -420,7 +425,14 @@ that misses its port's micro-TLB goes to main-TLB bank ``VPN[1:0]``,
 set ``VPN[8:2]``. A main-TLB hit answers the request and fills the port's
 micro-TLB. A main-TLB miss goes to the walkers; misses with the same context and
 VPN that meet while a walk has not yet read the descriptor that ends it join
-that walk and are answered by it. A miss that comes later walks again.
+that walk and are answered by it. A miss that comes later walks again. Misses
+meet the walks in the walkers' queue, which holds eight misses in the order in
+which the banks pass them on. A miss that finds the queue full waits in its bank
+and meets a walk only when it enters the queue, and a miss that waits for a
+replay slot has not yet met a walk. A miss that meets the walk of its page while
+that walker has no room waits, and holds up the misses behind it, until the
+walker has room. It then joins the walk even if the walk has read its last
+descriptor meanwhile, and so do the misses queued behind it.
 A successful walk fills the main TLB at the 4 KiB index that missed, with the
 page's size, and the micro-TLB of each port whose request it answers. Copies of
 one large page can therefore stand in several sets and several micro-TLBs.

@@ -59,7 +59,7 @@ Units
    * - ``tlb_port``
      - 4
      - input register and two-entry buffer behind the registered
-       ``tpN_req_ready``, micro-TLB of ``UTLB_ENTRIES`` entries, miss queue,
+       ``tpN_req_ready``, micro-TLB of ``UTLB_ENTRIES`` entries, six-entry miss queue,
        response queue, output register and micro-TLB fill
    * - ``tlb_xbar``
      - 1
@@ -190,7 +190,7 @@ it. The main-TLB hit path is:
      - Edges
    * - Micro-TLB hit
      - 1
-   * - Main-TLB hit without contention
+   * - Main-TLB hit with its bank and its port's return path free
      - 6
    * - Main-TLB hit that collides once with a micro-TLB hit
      - 8
@@ -198,6 +198,19 @@ it. The main-TLB hit path is:
      - 9
    * - Spare edges for wire stages
      - 3, of which 2 are held for one collision
+
+The lookup stage never waits for the miss queue. A hit or misaligned request
+loads the output register when it is free or being emptied, and otherwise stays
+in the lookup stage while the request accepted behind it waits in the second
+buffer entry. A miss moves to the miss queue on the next edge whether or not the
+output register is free. The miss queue has six entries, the register that
+offers the miss to the crossbar and five behind it. ``tpN_req_ready`` falls
+after an edge that leaves six requests in the lookup stage, the buffer and the
+miss queue together, so a miss always finds room, and hits stream at one a
+cycle while four misses wait for the crossbar. While the output register is
+held, ``tpN_req_ready`` also falls when a second request arrives behind the
+lookup stage, whether the first is a hit or a miss, which keeps the micro-TLB
+compare out of that term.
 
 A micro-TLB hit has priority for the output register. A bank return, walk result
 or ABORTED or BUS_ERROR response that finds the register taken waits in the
@@ -217,8 +230,13 @@ alternate cycles, and the waiting response would then never load.
 
 Misses leave the bank at E4 for the miss table in ``tlb_walk_unit``. A miss to a
 page whose walk has not yet read the descriptor that ends it joins that walk,
-and a later miss walks again. A walk reads at most four descriptors and usually
-one, because the walk cache holds the level-1 and level-2 table descriptors. A successful walk fills the bank at the 4 KiB index
+and a later miss walks again. A walker holds four requests. When it is full, a
+miss of its page waits in the dispatch register for room, and the walker neither
+ends nor sends its fault record until that miss has joined. A walk reads at most
+four descriptors and usually one, because the walk cache holds the level-1 and
+level-2 table descriptors. The walker keeps the table descriptors it reads and
+writes them into the walk cache after its last read, unless the walk ends with
+BUS_ERROR. A successful walk fills the bank at the 4 KiB index
 that missed, with the page size, and fills the micro-TLB of each port it answers.
 
 Invalidation and replay

@@ -8,6 +8,9 @@ const
   REMAPS: 1;
   TEARDOWNS: 0;
 
+  -- requests a walker holds; one makes every join wait for room
+  WALKER_REQUESTS: 1;
+
   -- earlier rules, each kept to reproduce its counterexample
   WAIT_FOR_FAULTED_WALKS: false;
   RECORD_BEFORE_PARKING: false;
@@ -17,6 +20,7 @@ const
   FILL_KEEPS_SAME_PAGE: false;
   SINGLE_ABORT_CTX: false;
   INV_CTX_BEFORE_ABORT_CTX: false;
+  FULL_WALKER_STARTS_WALK: false;
 
   -- stops the run when a repeated ABORT_CTX answers a miss that waited for the slot an
   -- earlier ABORT_CTX freed, after the miss's own record
@@ -37,7 +41,8 @@ type
   phase_t: enum { LIVE, STOPPED, ABORTING };
   late_step: enum { NOT_SEEN, SLOT_FREED, PARKED_LATE, RECORD_SENT, RECORD_TAKEN };
 
-  request_state: enum { IDLE, PORT, BANK_INPUT, BANK_RETURN, MISS, RESUMED, WALK, PARKED, RESPONSE, DONE, LOST };
+  request_state: enum { IDLE, PORT, BANK_INPUT, BANK_RETURN, MISS, RESUMED, JOINING, WALK, PARKED, RESPONSE, DONE,
+                        LOST };
 
   request_t: record
     state: request_state;
@@ -142,7 +147,8 @@ var n: 0..REQUESTS;
 begin
   n := 0;
   for r: request_id do
-    if request[r].state = WALK | request[r].state = PARKED | request[r].state = RESUMED then
+    if request[r].state = WALK | request[r].state = PARKED | request[r].state = RESUMED
+       | request[r].state = JOINING then
       n := n + 1;
     endif;
   endfor;
@@ -233,6 +239,32 @@ end;
 function members(w: walker_id): boolean;
 begin
   return exists r: request_id do walker[w].member[r] endexists;
+end;
+
+function full(w: walker_id): boolean;
+var n: 0..REQUESTS;
+begin
+  n := 0;
+  for r: request_id do
+    if walker[w].member[r] then
+      n := n + 1;
+    endif;
+  endfor;
+  return n >= WALKER_REQUESTS;
+end;
+
+-- a request that met the walk while its walker was full
+function joining(w: walker_id): boolean;
+begin
+  return exists r: request_id do request[r].state = JOINING & request[r].walker = w endexists;
+end;
+
+-- a walk of the page that has not read its last descriptor and takes the request
+function open_walk(p: page_id): boolean;
+begin
+  return exists v: walker_id do
+    walker[v].state = WALKING & walker[v].page = p & (!FULL_WALKER_STARTS_WALK | !full(v))
+  endexists;
 end;
 
 procedure check_current(m: page_id; v: version_t);
@@ -435,7 +467,7 @@ endruleset;
 ruleset r: request_id; w: walker_id do
   rule "miss joins walk"
     request[r].state = MISS & walker[w].state = WALKING & walker[w].page = request[r].page
-    & may_dispatch()
+    & !full(w) & may_dispatch()
   ==>
   begin
     request[r].state := WALK;
@@ -443,20 +475,61 @@ ruleset r: request_id; w: walker_id do
     walker[w].member[r] := true;
   end;
 
+  -- the miss keeps its reservation and joins once the walker has room, even after the walk
+  -- has read its last descriptor
+  rule "miss meets full walker"
+    request[r].state = MISS & walker[w].state = WALKING & walker[w].page = request[r].page
+    & full(w) & may_dispatch() & !FULL_WALKER_STARTS_WALK
+  ==>
+  begin
+    request[r].state := JOINING;
+    request[r].walker := w;
+  end;
+
   rule "miss starts walk"
     request[r].state = MISS & first_free_walker(w) & !hold & may_dispatch()
-    & !exists v: walker_id do walker[v].state = WALKING & walker[v].page = request[r].page endexists
+    & !open_walk(request[r].page)
   ==>
   begin
     start_walk(r, w);
   end;
 
-  -- a resumed request keeps the slot it left and starts a walk of its own ahead of misses
+  -- a resumed request keeps the slot it left and goes ahead of misses
+  rule "resumed request joins walk"
+    request[r].state = RESUMED & walker[w].state = WALKING & walker[w].page = request[r].page
+    & !full(w)
+  ==>
+  begin
+    request[r].state := WALK;
+    request[r].walker := w;
+    walker[w].member[r] := true;
+  end;
+
+  rule "resumed request meets full walker"
+    request[r].state = RESUMED & walker[w].state = WALKING & walker[w].page = request[r].page
+    & full(w) & !FULL_WALKER_STARTS_WALK
+  ==>
+  begin
+    request[r].state := JOINING;
+    request[r].walker := w;
+  end;
+
   rule "resumed request starts walk"
-    request[r].state = RESUMED & first_free_walker(w) & !hold
+    request[r].state = RESUMED & first_free_walker(w) & !hold & !open_walk(request[r].page)
   ==>
   begin
     start_walk(r, w);
+  end;
+
+  rule "waiting request joins"
+    request[r].state = JOINING & request[r].walker = w & !full(w)
+  ==>
+  begin
+    if walker[w].state = FREE then
+      error "waiting request lost its walk";
+    endif;
+    request[r].state := WALK;
+    walker[w].member[r] := true;
   end;
 
   rule "walk result returned"
@@ -525,7 +598,7 @@ ruleset w: walker_id do
   end;
 
   rule "walker done"
-    walker[w].state = RESULT & walker[w].filled & !members(w)
+    walker[w].state = RESULT & walker[w].filled & !members(w) & !joining(w)
   ==>
   begin
     free_walker(w);
@@ -538,7 +611,7 @@ ruleset w: walker_id do
     walker[w].state = FAULTED & !fault_valid
     & (RECORD_BEFORE_PARKING -> !walker[w].recorded)
     & (!RECORD_BEFORE_PARKING -> walker[w].unrecorded
-       & (!members(w) | (UNRESERVED_SLOTS & !free_slot())))
+       & ((!members(w) & !joining(w)) | (UNRESERVED_SLOTS & !free_slot())))
   ==>
   begin
     if FIND_LATE_PARK & late_park = PARKED_LATE then
@@ -551,7 +624,7 @@ ruleset w: walker_id do
   end;
 
   rule "faulted walker done"
-    walker[w].state = FAULTED & !members(w) & walker[w].recorded
+    walker[w].state = FAULTED & !members(w) & !joining(w) & walker[w].recorded
     & (RECORD_BEFORE_PARKING | !walker[w].unrecorded)
   ==>
   begin
@@ -908,6 +981,13 @@ invariant "request owned by exactly one place"
   & forall s: slot_id do
     forall t: slot_id do
       s != t & !isundefined(slot[s]) & !isundefined(slot[t]) -> slot[s] != slot[t]
+    endforall
+  endforall;
+
+invariant "one walk of a page open to joining"
+  forall v: walker_id do
+    forall w: walker_id do
+      v != w & walker[v].state = WALKING & walker[w].state = WALKING -> walker[v].page != walker[w].page
     endforall
   endforall;
 

@@ -59,6 +59,7 @@ $(eval $(call model_run,messages_single_probe,messages,$(MODEL_SMALL) $(MODEL_NO
 $(eval $(call model_run,messages_fill_keeps,messages,$(MODEL_SMALL) $(MODEL_NO_RESET) $(call model_old_rule,FILL_KEEPS_SAME_PAGE),invariant "one translation of a page in the micro-TLB" failed))
 $(eval $(call model_run,messages_single_abort_ctx,messages,$(MODEL_SMALL) $(MODEL_NO_RESET) $(MODEL_TEARDOWN) $(call model_old_rule,SINGLE_ABORT_CTX),liveness property "every request answered and every command finished" violated))
 $(eval $(call model_run,messages_inv_ctx_first,messages,$(MODEL_SMALL) $(MODEL_NO_RESET) $(MODEL_TEARDOWN) $(call model_old_rule,INV_CTX_BEFORE_ABORT_CTX),invariant "no old translation cached after acknowledge" failed))
+$(eval $(call model_run,messages_full_walker_starts,messages,$(MODEL_NO_RESET) $(MODEL_TWO_SLOTS) $(MODEL_NO_REMAP) $(call model_old_rule,FULL_WALKER_STARTS_WALK),invariant "one walk of a page open to joining" failed))
 $(eval $(call model_run,messages_short_reset,messages,$(MODEL_SMALL) $(MODEL_NO_CORE_RESET) $(call model_old_rule,SHORT_FABRIC_RESET),new command overlaps the previous one))
 $(eval $(call model_run,pipeline_ready_drop,pipeline,$(call model_old_rule,ONE_CYCLE_READY_DROP),invariant "waiting return overtaken by a bounded number of hits" failed))
 $(eval $(call model_run,pipeline_blocked_miss,pipeline,$(call model_old_rule,WAIT_BEHIND_BLOCKED_MISS),liveness property "every request answered" violated))

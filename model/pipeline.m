@@ -3,6 +3,7 @@ const
   PAGES: 2;
   SLOTS: 1;
   OVERTAKE_LIMIT: 3;
+  MISS_DEPTH: 3;
 
   -- earlier rules, each kept to reproduce its counterexample
   ONE_CYCLE_READY_DROP: false;
@@ -16,6 +17,8 @@ type
   version_t: 0..1;
   count_t: 0..OVERTAKE_LIMIT;
   occupancy_t: 0..IDS+SLOTS;
+  miss_index: 0..MISS_DEPTH-1;
+  held_t: 0..MISS_DEPTH+2;
 
   item_t: record
     valid: boolean;
@@ -80,7 +83,7 @@ var
   inv_pending: boolean;
   overtakes: count_t;
 
-  miss_queue: item_t;
+  miss_queue: array[miss_index] of item_t;
   e2: lookup_t;
   e3: lookup_t;
   hit_queue: hit_t;
@@ -220,7 +223,9 @@ begin
     if buffer[k].valid & buffer[k].id = i then n := n + 1; endif;
   endfor;
   if output.valid & output.id = i then n := n + 1; endif;
-  if miss_queue.valid & miss_queue.id = i then n := n + 1; endif;
+  for k: miss_index do
+    if miss_queue[k].valid & miss_queue[k].id = i then n := n + 1; endif;
+  endfor;
   if e2.valid & e2.id = i then n := n + 1; endif;
   if e3.valid & e3.id = i then n := n + 1; endif;
   if hit_queue.valid & hit_queue.id = i then n := n + 1; endif;
@@ -232,6 +237,46 @@ begin
     if slot[s].valid & slot[s].id = i then n := n + 1; endif;
   endfor;
   if scan_item.valid & scan_item.id = i then n := n + 1; endif;
+  return n;
+end;
+
+-- miss queue, filled from entry 0
+procedure push_miss(x: item_t);
+var placed: boolean;
+begin
+  placed := false;
+  for k: miss_index do
+    if !placed & !miss_queue[k].valid then
+      miss_queue[k] := x;
+      placed := true;
+    endif;
+  endfor;
+  if !placed then
+    error "miss leaves the lookup stage and finds the miss queue full";
+  endif;
+end;
+
+procedure pop_miss();
+begin
+  for k: miss_index do
+    if k < MISS_DEPTH - 1 then
+      miss_queue[k] := miss_queue[k + 1];
+    endif;
+  endfor;
+  clear_item(miss_queue[MISS_DEPTH - 1]);
+end;
+
+-- accepted requests that may still need a miss-queue entry
+function held(): held_t;
+var n: held_t;
+begin
+  n := 0;
+  for k: miss_index do
+    if miss_queue[k].valid then n := n + 1; endif;
+  endfor;
+  for k: 0..1 do
+    if buffer[k].valid then n := n + 1; endif;
+  endfor;
   return n;
 end;
 
@@ -260,7 +305,9 @@ startstate "reset"
   clear_fill(fill_pending);
   inv_pending := false;
   overtakes := 0;
-  clear_item(miss_queue);
+  for k: miss_index do
+    clear_item(miss_queue[k]);
+  endfor;
   clear_lookup(e2);
   clear_lookup(e3);
   clear_hit(hit_queue);
@@ -359,6 +406,8 @@ ruleset rsp_ready: boolean; l2_data: boolean; flt_ready: boolean do
     hit_space: boolean;
     miss_space: boolean;
     drop: boolean;
+    accepted: boolean;
+    skid_if_busy: boolean;
     chosen: id_t;
     found: boolean;
   begin
@@ -449,29 +498,28 @@ ruleset rsp_ready: boolean; l2_data: boolean; flt_ready: boolean do
     endif;
 
     -- port miss queue to the bank input register
-    if miss_queue.valid & !e2.valid & !hold then
+    if miss_queue[0].valid & !e2.valid & !hold then
       e2.valid := true;
-      e2.id := miss_queue.id;
-      e2.page := miss_queue.page;
+      e2.id := miss_queue[0].id;
+      e2.page := miss_queue[0].page;
       e2.hit := false;
       e2.held := false;
       e2.fill := true;
-      clear_item(miss_queue);
+      pop_miss();
     endif;
 
-    -- lookup stage moves only when the output register and the miss queue can both take it
+    -- lookup stage, a hit to the output register when it is free and a miss to the miss queue
     head_hit := head.valid & micro[head.page].valid;
-    if head.valid & out_free & !miss_queue.valid then
-      if head_hit then
-        check_current(head.page, micro[head.page].version);
-        output.valid := true;
-        output.id := head.id;
-        if waiting & overtakes < OVERTAKE_LIMIT then
-          overtakes := overtakes + 1;
-        endif;
-      else
-        miss_queue := head;
+    if head_hit & out_free then
+      check_current(head.page, micro[head.page].version);
+      output.valid := true;
+      output.id := head.id;
+      if waiting & overtakes < OVERTAKE_LIMIT then
+        overtakes := overtakes + 1;
       endif;
+      popped := true;
+    elsif head.valid & !head_hit then
+      push_miss(head);
       popped := true;
     endif;
     if out_free & waiting & !(popped & head_hit) then
@@ -638,11 +686,13 @@ ruleset rsp_ready: boolean; l2_data: boolean; flt_ready: boolean do
     endswitch;
 
     -- input register and skid entry
+    accepted := ready_before & offer.valid;
+    skid_if_busy := !out_free & head.valid & (buffer[1].valid | accepted);
     if popped then
       buffer[0] := buffer[1];
       clear_item(buffer[1]);
     endif;
-    if ready_before & offer.valid then
+    if accepted then
       if !buffer[0].valid then
         buffer[0] := offer;
       else
@@ -651,14 +701,15 @@ ruleset rsp_ready: boolean; l2_data: boolean; flt_ready: boolean do
       clear_item(offer);
     endif;
 
-    -- registered ready
+    -- registered ready, closed while the requests that may need a miss-queue entry fill it. with
+    -- the output register taken, the lookup stage counts as a hit that stays.
     drop := waiting & !return_loaded;
     if ONE_CYCLE_READY_DROP then
       return_hold := false;
-      req_ready := !buffer[1].valid & !(drop & ready_before);
+      req_ready := !buffer[1].valid & !skid_if_busy & !(drop & ready_before) & held() < MISS_DEPTH;
     else
       return_hold := (return_hold | drop) & e5.valid;
-      req_ready := !buffer[1].valid & !return_hold;
+      req_ready := !buffer[1].valid & !skid_if_busy & !return_hold & held() < MISS_DEPTH;
     endif;
   end;
 endruleset;
