@@ -31,9 +31,13 @@ the run with an error.
      - 2 page numbers in two sets, mapped either as two 4 KiB pages or as one
        large page with a copy in each set
    * - Walkers
-     - 2 (1 in the runs with resets)
+     - 2 in ``messages`` and ``messages_full_walker_starts``, 1 in the other
+       runs
+   * - Requests a walker holds
+     - 1 (``WALKER_REQUESTS``)
    * - Replay slots
-     - 1 (2 in the run with one walker and two slots)
+     - 1 (2 in ``messages_two_slots``, ``messages_abort_ctx_two_slots`` and
+       ``messages_full_walker_starts``)
    * - Page table changes
      - each page can be made resident once and remapped once in all
    * - Contexts
@@ -51,18 +55,27 @@ Each command is carried by the request, acknowledge and active levels, each of
 which crosses on its own rule, so every order of synchronizer delays is
 explored.
 
+A miss that meets a walk of its page before the walk has read its last
+descriptor joins it if the walker has room. If the walker is full, the miss
+reserves its replay slot, waits in the state JOINING and joins once a request
+has left the walker, even if the walk has read its last descriptor by then. A
+walker neither ends nor sends its fault record while a request waits to join
+it. A resumed request joins a walk of its page in the same way. A miss or
+resumed request that meets no such walk starts one.
+
 The model checks these properties:
 
 * Ownership. A request is in exactly one place (port, bank, walk unit, a walk,
   a replay slot, the return path), no slot holds a request twice, and every
-  walk result, park and scan finds its request where it expects it.
+  walk result, park, scan and join finds its request or its walk where it
+  expects it. At most one walk of a page is reading descriptors.
 * Data. After the acknowledge of an invalidation that follows a remap, no
   micro-TLB entry, bank entry, walk result or return that may still fill holds
   the old version, and every hit checks the version it returns. The micro-TLB
   never holds two translations of one page.
 * Reservation. The requests that hold a replay slot or may still need one
-  (in a walk, parked, or resumed and waiting for a walker) never outnumber the
-  slots.
+  (in a walk, waiting to join one, parked, or resumed and waiting for a
+  walker) never outnumber the slots.
 * Commands. A new command is never written while the core still has the old one
   (sampled request, active or acknowledge). Every command written is either
   executed once or reported by CMD_LOST.
@@ -130,11 +143,16 @@ request), one replay slot with its scan register (two in a second run), the
 fault-record register and the command sequencer (inv_start, hold, drain, sweep,
 scan).
 
-The only stalls and bypasses are those of the specification and the RTL. A
-micro-TLB hit wins the output register, and the lookup stage moves only when
-both the output register and the miss queue can take its request. A return that
-fails to load drops ``req_ready`` on the next edge, and ready stays low until
-the return has loaded. At inv_start the fill flag of every lookup and return in
+The only stalls and bypasses are those of the specification and the RTL. The
+lookup stage never waits for the miss queue. A micro-TLB hit loads the output
+register when it is free and otherwise stays in the lookup stage, and a miss
+always moves to the miss queue. ``req_ready`` falls after an edge that leaves
+as many requests in the lookup stage, the buffer and the miss queue together as
+the miss queue has entries, and a miss that finds the miss queue full stops the
+run with an error. While the output register is held, ``req_ready`` also falls
+when a second request arrives behind the lookup stage. A return that fails to
+load drops ``req_ready`` on the next edge, and ready stays low until the return
+has loaded. At inv_start the fill flag of every lookup and return in
 flight is cleared, and the micro-TLB entry is cleared one edge later. A return
 fills the micro-TLB one edge after it lands in the port, and the fill removes
 every other entry of the page. Hold stops lookups entering E2 and walks
@@ -175,20 +193,36 @@ Rules settled by the models
      - Walk starts are held, so a refused miss cannot leave, and the lookups
        behind it never drain. A lookup in E2 has lost its fill flag at
        inv_start and fills nothing, so it need not be waited for.
-   * - A miss starts or joins a walk only while the requests in walks, parked
-       or resumed are fewer than the replay slots. A resumed request keeps its
-       reservation, waits in a register of its own and starts a walk ahead of
-       the misses.
+   * - A miss starts or joins a walk only while the requests in walks, waiting
+       to join one, parked or resumed are fewer than the replay slots. A resumed
+       request keeps its reservation, waits in a register of its own and starts
+       or joins a walk ahead of the misses.
      - Every faulted request then finds a free slot, so no walk waits for one
        and no invalidation can wait behind such a walk.
    * - A faulted walk parks all its requests before it sends one record.
      - A record sent before parking lets a resume pass before the request is
        parked, and the request is never announced again.
-   * - A miss joins only a walk that has not yet read the descriptor that
-       ends it. A resume scan frees the slot when it reads it and then hands
+   * - A miss or resumed request joins only a walk that has not yet read
+       the descriptor that ends it, or one whose walker it found full before
+       then. A resume scan frees the slot when it reads it and then hands
        the request to the walk unit.
      - Without the reservation, a walker waiting for a slot must be able to
        use the slot the scan has just read.
+   * - A miss or resumed request that meets a walk of its page whose walker is
+       full reserves its replay slot, waits and joins the walk when the walker
+       has room. The walker neither ends nor sends its fault record while such
+       a request waits.
+     - A miss that meets a walk joins it (interface specification, section
+       Main TLB and micro-TLBs), so a second walk of the page must not start.
+       A walker that ended or sent its record first would leave the waiting
+       request without its walk or park it after the record.
+   * - The lookup stage never waits for the miss queue, and a miss always
+       moves to it. ``req_ready`` falls after an edge that leaves six requests
+       in the lookup stage, the buffer and the miss queue together, and while
+       the output register is held it also falls when a second request arrives
+       behind the lookup stage.
+     - A hit then never waits behind a miss, and every miss finds a free entry
+       in the miss queue.
    * - A micro-TLB fill removes every entry of the same page.
      - Two misses of one page with a remap between their walks would leave two
        translations of the page in the micro-TLB.
@@ -240,7 +274,9 @@ waiting miss of the context, which parks late and needs a second ABORT_CTX
 the teardown in the specification's order while misses of the context wait for
 a walker, followed by reuse of the number (``+test=invalidate``, with
 ``INV_CTX_BEFORE_ABORT_CTX``; a copy of that phase with the earlier order
-failed with old addresses after the reuse).
+failed with old addresses after the reuse). The wait for a full walker is the
+phase of ``+test=collide`` in which eight or sixteen misses from four ports
+meet one walk (``FULL_WALKER_STARTS_WALK``).
 
 .. list-table::
    :header-rows: 1
@@ -289,6 +325,12 @@ failed with old addresses after the reuse).
      - Old translation after reuse. A miss of the context waits for the held
        walk start during INV_CTX, walks when the sweep ends and fills the
        micro-TLB. The entry is still there when the number is reused.
+   * - A miss that finds the walker of its page full starts another walk
+       (``FULL_WALKER_STARTS_WALK``)
+     - Two walks of one page. Two misses of one page reach the walkers
+       together. The first starts a walk that fills its walker, and the second
+       starts a second walk of the page on the other walker while the first
+       still reads.
 
 Without the fill-flag rule at E2, the ``WAIT_BEHIND_BLOCKED_MISS`` run also
 found that a lookup in E2 at inv_start filled the micro-TLB with the old
@@ -303,12 +345,11 @@ the counterexample stays reproducible.
 Runs
 ----
 
-The models run with two threads. The rows below come from one run of ``make
-model`` on the release 1.1 model, which gave the state counts of run model_r3
-for every earlier run that explores the whole state space. Times are the
-checker's own, without generation and compilation. A run that stops at a
-counterexample reports the states it had explored by then, which varies with
-thread scheduling.
+The models run with two threads. The rows below come from run model_r4, one
+run of ``make model`` on the release 1.2 models. Times are the checker's own,
+without generation and compilation. A run that stops at a counterexample
+reports the states it had explored by then, which varies with thread
+scheduling.
 
 .. list-table::
    :header-rows: 1
@@ -325,102 +366,107 @@ thread scheduling.
      - no error
    * - ``messages_two_slots``
      - 1 walker, 2 slots, no reset
-     - 4,873,116
-     - 130
+     - 5,014,596
+     - 123
      - no error
    * - ``messages_core_reset``
      - 1 walker, core reset
      - 946,122
-     - 27
+     - 24
      - no error
    * - ``messages_fabric_reset``
      - 1 walker, fabric reset
      - 2,448,518
-     - 83
+     - 69
      - no error
    * - ``messages_abort_ctx``
      - 1 walker, 1 slot, teardown and reuse, no reset
      - 2,365,589
-     - 63
+     - 57
      - no error
    * - ``messages_abort_ctx_two_slots``
      - 1 walker, 2 slots, teardown and reuse, no remap, no reset
-     - 4,393,227
-     - 129
+     - 4,585,643
+     - 120
      - no error
    * - ``messages_late_park``
      - as ``messages_abort_ctx``, stops at the late park
-     - 659,089
+     - 700,991
      - 9
      - late park answered by a repeated ABORT_CTX, as required
    * - ``messages_wait_faulted``
      - 1 walker, earlier drain rule, no reservation
-     - 389,678
+     - 396,756
      - 10
      - progress violated, as required
    * - ``messages_record_first``
      - 1 walker, record before parking
      - 383,684
-     - 15
+     - 14
      - progress violated, as required
    * - ``messages_single_probe``
      - 1 walker, one-set probe
-     - 36,469
+     - 19,874
      - 0
      - data invariant failed, as required
    * - ``messages_fill_keeps``
      - 1 walker, fill keeps the page's other entries
-     - 37,480
+     - 29,470
      - 0
      - micro-TLB invariant failed, as required
    * - ``messages_single_abort_ctx``
      - 1 walker, ABORT_CTX written once
      - 2,237,247
-     - 70
+     - 62
      - progress violated, as required
    * - ``messages_inv_ctx_first``
      - 1 walker, INV_CTX before ABORT_CTX
-     - 758,617
-     - 11
+     - 782,545
+     - 10
      - data invariant failed after reuse, as required
+   * - ``messages_full_walker_starts``
+     - 2 walkers, 2 slots, full walker's page starts a walk, no remap, no reset
+     - 68
+     - 0
+     - walk invariant failed, as required
    * - ``messages_short_reset``
      - 1 walker, short fabric reset
-     - 522
+     - 1,144
      - 0
      - command overlap, as required
    * - ``pipeline``
      - current rules, 3 IDs, 1 slot
-     - 875,676
+     - 901,350
      - 23
      - no error
    * - ``pipeline_two_slots``
      - current rules, 2 IDs, 2 slots
-     - 3,353,492
-     - 92
+     - 3,370,224
+     - 87
      - no error
    * - ``pipeline_ready_drop``
      - one-cycle ``req_ready`` drop
-     - 25,843
-     - 1
+     - 26,253
+     - 0
      - starvation bound failed, as required
    * - ``pipeline_blocked_miss``
      - refused miss counted as busy
-     - 854,598
-     - 27
+     - 880,830
+     - 26
      - progress violated, as required
    * - ``pipeline_input_register``
      - input register counted as busy
-     - 867,414
+     - 893,646
      - 25
      - progress violated, as required
 
-``make model`` takes about 16 minutes with generation and compilation. Each
+``make model`` takes about 14 minutes with generation and compilation. Each
 run fails if one of its settings does not change the model file. Two walkers
-with two slots did not finish: the run passed 13 million states in 300 s. Two
-teardown runs were tried and left out for the same reason, each while the
-other ran beside it. With two walkers and one slot the run found no error but
-took 374 s for 10,953,179 states, and with one walker, two slots and a remap it
-passed 22 million states in 400 s and was stopped.
+with two slots did not finish, and the run passed 14 million states in 300 s.
+Two teardown runs were left out for the same reason, each while another run
+ran beside it. With two walkers and one slot the run found no error but took
+371 s for 10,953,179 states, and with one walker, two slots and a remap it
+passed 23 million states in 400 s and was stopped.
 
 What the models leave out
 -------------------------
@@ -438,10 +484,12 @@ The message model takes every miss that waits for a walker without limit, so
 back-pressure from a full miss table is checked only in the pipeline model. It
 does not model the reset lengths as times. A reset is released only when the
 crossings it must clear have settled, which is what the minimum lengths in the
-Clocks and resets section guarantee. The run with two walkers has no reset and
-one slot, so two walks overlap only at a hand-over, and the reset runs have one
-walker. With one slot the reservation admits no join, so joins are checked only
-in the runs with two slots.
+Clocks and resets section guarantee. The run with two walkers under the
+current rules has no reset and one slot, so two walks overlap only at a
+hand-over, and the reset runs have one walker. With one slot the reservation
+admits no join, so joins are checked only in the runs with two slots. A walker
+holds four requests in the RTL and one in the runs, so a walker holding two
+requests at once and a join without a wait are not explored.
 
 In the teardown runs each context owns one page, so ABORT_CTX removes exactly
 the requests that an ABORT of that page would, and its match on the context
@@ -457,11 +505,15 @@ and the scan's read of the same slot is not checked.
 
 The pipeline model has no resets and no command crossing (a command written is
 seen on the next edge), one walker, one bank with a set for each page, no large
-pages and three request IDs (two with two slots). The RTL's two-entry queues
-are one entry deep, and the bank's walk queue, the walk unit's eight-entry miss
-queue and its dispatch register are one miss buffer. The sequencer's settling
-cycles, the sweep's cycles beyond one a set, the registered ``walk_busy`` and
-the second fault-record register are left out. Returns enter the port in a
-fixed priority rather than round-robin, which is safe here because one port has
-at most three requests outstanding. The starvation check is bounded by the model's size: a return that waits while
-the output register is taken by three hits fails the run.
+pages and three request IDs (two with two slots). The RTL's six-entry miss
+queue is three entries deep, its other two-entry queues are one entry deep, and
+the bank's walk queue, the walk unit's eight-entry miss queue and its dispatch
+register are one miss buffer. The walker takes every miss of its page while it
+reads, and a resumed request waits for the walker to be free, so the wait to
+join a full walker is checked only in the message model. The sequencer's
+settling cycles, the sweep's cycles beyond one a set, the registered
+``walk_busy`` and the second fault-record register are left out. Returns enter
+the port in a fixed priority rather than round-robin, which is safe here
+because one port has at most three requests outstanding. The starvation check
+is bounded by the model's size. A return that waits while the output register
+is taken by three hits fails the run.
