@@ -117,10 +117,11 @@ signoff-shift: $(RELEASE_LAYOUT).gds
 
 # power settings for sign-off, from the floorplan's bump feed points
 POWER_CONFIG_PREFIX := $(if $(filter 1.0,$(RELEASE)),power,power_$(ECO))
+POWER_CONFIG_RUNS := $(if $(filter 1.0,$(RELEASE)),,shift=test=shift$(comma)scan_map=$(TOP).scan_map.txt)
 
 .PHONY: power-config
 power-config: $(FLOORPLAN_DB)
-	tclsh scripts/power_config.tcl $(FLOW_DIR)/1_floorplan.sources.toml signoff $(PLATFORM_DIR) $(POWER_CONFIG_PREFIX)
+	tclsh scripts/power_config.tcl $(FLOW_DIR)/1_floorplan.sources.toml signoff $(PLATFORM_DIR) $(POWER_CONFIG_PREFIX) $(POWER_CONFIG_RUNS)
 
 # the model correction of the views (scripts/model_o2o.py) raises the listed inputs' tables as expected,
 # and refuses each list that it cannot place, leaving the model as it was

@@ -1,6 +1,6 @@
 # Writes OUT_DIR/PREFIX_func.toml and OUT_DIR/PREFIX_shift.toml: the workload run of each, the power
 # added to each sram macro, and the bump feed points that the floorplan wrote.
-# Usage: tclsh scripts/power_config.tcl SOURCES_TOML OUT_DIR PLATFORM_DIR [PREFIX]
+# Usage: tclsh scripts/power_config.tcl SOURCES_TOML OUT_DIR PLATFORM_DIR [PREFIX [WORKLOAD=RUN ...]]
 lassign $argv sources_file out_dir platform_dir prefix
 if {$prefix eq ""} {
     set prefix power
@@ -22,6 +22,14 @@ set workloads {
     shift {run test=shift sram_mw 0.3 period_ns 5.0 activity "every chain shifts random data, with every sram deselected"}
 }
 set macros {fakeram7_128x64 fakeram_256x64 fakeregfile_64x64}
+
+# a bench run of another name, as the sign-off names it (a data file by its file name)
+foreach pair [lrange $argv 4 end] {
+    if {![regexp {^(func|shift)=(.+)$} $pair -> workload run]} {
+        error "a workload's run is given as func=RUN or shift=RUN, not $pair"
+    }
+    dict set workloads $workload run $run
+}
 
 # The kit's Liberty for these macros charges a fixed energy on each edge of each clock pin, whether or not
 # the macro is enabled, and a fixed leakage; sign-off counts that power from the workload's activity and
