@@ -230,7 +230,7 @@ alternate cycles, and the waiting response would then never load.
 
 Misses leave the bank at E4 for the miss table in ``tlb_walk_unit``. A miss to a
 page whose walk has not yet read the descriptor that ends it joins that walk,
-and a later miss walks again. A walker holds four requests. When it is full, a
+and a later miss walks again. A walker holds eight requests. When it is full, a
 miss of its page waits in the dispatch register for room, and the walker neither
 ends nor sends its fault record until that miss has joined. A walk reads at most
 four descriptors and usually one, because the walk cache holds the level-1 and
@@ -543,7 +543,9 @@ that cells and macros fill 52% of the core at the floorplan, and is set again if
 the netlist moves before RTL freeze. At 14 entries the synthesized cells take
 8,931.3 um2 with every flop counted at its scan twin, and with the macros
 13,459.1 um2. The floorplan stage sizes the die to 231.12 x 115.56 um, which
-gives 52.25% at the floorplan (run route_final in the run table). For scale, 16 entries would add 2,336 flops
+gives 52.25% at the floorplan (run route_final in the run table). Release 1.2
+adds 2,342 registers in the ports and walkers, and its floorplan sizes the die to
+241.38 x 120.69 um, 52.17% at the floorplan. For scale, 16 entries would add 2,336 flops
 (851 um2) and raise the utilization of a 212 x 106 um core to about 56%.
 
 Edges and keep-outs
@@ -696,13 +698,16 @@ crossbar band is its check.
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Signal routing uses M1 to M7. M8 and M9 carry power only. The bumps of each rail
-are 50 um apart over the block, the two rails offset by half a pitch in both
-directions and the array centred on the die, which puts 15 VDD and 8 VSS bumps
-over it. Each bump is a 16 um square and feeds every M9 strap of its own net
-under it. The drop is judged at SS (0.63 V). The functional load is judged at
-1.25 times its power, so its limit at its own power is 3% / 1.25 = 2.4%
-(15.1 mV). The shift limit is 3% (18.9 mV).
+Signal routing uses M1 to M7. M8 and M9 carry power only. The chip's bump
+array has a 50 um pitch and carries both nets, VDD and VSS on alternate sites
+in both directions. It is not centred on each block, so the drop is judged at
+the alignment that gives the largest drop: the lower-left site 40 um east and
+49.9 um north of the die's corner, with VSS on it. Two rows of five sites then
+fall on the die, five of each net, and no bump covers the south 42 um. Each
+bump is a 16 um square and feeds every M9 strap of its own net under it. The
+drop is judged at SS (0.63 V). The functional load is judged at 1.25 times its
+power, so its limit at its own power is 3% / 1.25 = 2.4% (15.1 mV). The shift
+limit is 3% (18.9 mV).
 
 .. list-table::
    :header-rows: 1
@@ -715,20 +720,20 @@ under it. The drop is judged at SS (0.63 V). The functional load is judged at
      - 0.018 um rails on every row boundary
    * - M5
      - vertical
-     - 0.12 um every 5.4 um; over each sram 0.12 um every 2.16 um, joining its
+     - 0.12 um every 2.7 um; over each sram 0.12 um every 2.16 um, joining its
        M4 supply bars
    * - M6
      - horizontal
      - 0.288 um every 5.4 um
    * - M7
      - vertical
-     - 0.544 um every 5.4 um
+     - 0.816 um every 5.4 um
    * - M8, M9
      - horizontal, vertical
      - 2.0 um every 6.25 um (the deck's widest M8 and M9 wire)
 
 Short M5 straps feed the ends of rows that a macro's halo cuts short past the
-last regular strap. The straps close about 11% of the M5 tracks and 19% of the M6
+last regular strap. The straps close about 22% of the M5 tracks and 19% of the M6
 tracks, and over each sram the M5 straps every 2.16 um close 28% of M5.
 The bus and the crossbar used up to 57% of M6 in a 5.4 um band and the
 signals under a quarter of M7, and the router found room with no overflow.
@@ -755,10 +760,13 @@ counts the Liberty's power and adds nothing. The figures are estimates.
 
 The first grid (M7 straps every 10.8 um, 1.6 um M8 and M9 straps every
 12.5 um, three feed points on one strap a bump) dropped about 3.5% at this
-power, spread over every level of the grid (run grid_drop_layers). The grid
-above comes from that analysis. On the routed layout the sign-off measured
-1.39% on VDD and 1.21% on VSS in the functional workload at 61.5 mW (run
-signoff_func_final); the shift figures stand in the README.
+power, spread over every level of the grid (run grid_drop_layers). The grid of
+releases 1.0 and 1.1 (M5 every 5.4 um, M7 0.544 um) read 2.46% on VDD at the
+worst alignment of the chip's array, in the south strip. The current run from
+the nearest bump row to the south edge is about 35 um, and the rails and every
+strap level share the drop, so M5 straps every 2.7 um shorten the run along
+each rail and wider M7 straps carry the current south (run bump_alignment).
+The sign-off's figures on the release 1.2 layout stand in the README.
 
 Implementation targets
 ----------------------
