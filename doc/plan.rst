@@ -701,9 +701,9 @@ Power grid and IR drop
 Signal routing uses M1 to M7. M8 and M9 carry power only. The chip's bump
 array has a 50 um pitch and carries both nets, VDD and VSS on alternate sites
 in both directions. It is not centred on each block, so the drop is judged at
-the alignment that gives the largest drop: the lower-left site 40 um east and
-49.9 um north of the die's corner, with VSS on it. Two rows of five sites then
-fall on the die, five of each net, and no bump covers the south 42 um. Each
+the alignment that gives the largest drop: the lower-left site 41.5 um east
+and 49.9 um north of the die's corner, with VSS on it. Two rows of four sites
+then fall on the die, four of each net, and no bump covers the south 42 um. Each
 bump is a 16 um square and feeds every M9 strap of its own net under it. The
 drop is judged at SS (0.63 V). The functional load is judged at 1.25 times its
 power, so its limit at its own power is 3% / 1.25 = 2.4% (15.1 mV). The shift

@@ -81,8 +81,8 @@ set cut_pitch_m8_m9 0.114
 set bump_pitch 50.0
 set bump_footprint 16.0
 # alignment of the chip's array to the die: its lower-left site and that site's net, the worst of the
-# alignment study (run bump_alignment), which leaves two rows of sites over the die
-set bump_offset_x 40.0
+# alignment study (run bump_alignment), which leaves two rows of four sites over the die
+set bump_offset_x 41.5
 set bump_offset_y 49.9
 set bump_first_net VSS
 # feed points along each M9 strap under a bump, one for each 2 um of the footprint

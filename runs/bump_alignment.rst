@@ -121,9 +121,39 @@ of the M5 straps. Two grid changes were tried on placed layouts of release 1.0
      - 5.31
 
 The grid of release 1.2 takes both: M5 straps every 2.7 um and M7 straps
-0.816 um wide every 5.4 um. The other layers are unchanged. The sign-off's
-figures on the release 1.2 layout are in ``runs/signoff_release_1_2.rst``.
+0.816 um wide every 5.4 um. The other layers are unchanged.
 
-The estimate reads about 14% below the sign-off's figure on the release 1.0
-layout (13.38 mV against 15.5 mV), because its cell power comes from a uniform
-input activity and not from the workload.
+Release 1.2
+-----------
+
+The release 1.2 die is 241.38 x 120.69 um, so the worst alignment moved. The
+same search on its routed layout (``make bump-alignment``, the three grids of
+offsets above and x at 41.5 to 49.9 um with y at 49.9 um) ranked x 41.5 um,
+y 49.9 um with VSS on the lower-left site first (9.87 mV on VDD), ahead of the
+alignment taken from release 1.0 (9.67 mV). An offset in x above 41.38 um
+leaves four columns of sites on the die instead of five. The sign-off
+measured both on the same layout, with power and drop alone:
+
+.. list-table:: Sign-off on the release 1.2 layout, worst net
+   :header-rows: 1
+
+   * - Alignment (x, y, lower-left net)
+     - func
+     - shift
+   * - 40, 49.9, VSS
+     - 2.253% (14.19 mV) at 62.76 mW
+     - 0.698% at 24.52 mW
+   * - 41.5, 49.9, VSS
+     - 2.289% (14.42 mV) at 62.76 mW
+     - 0.712% at 24.52 mW
+
+The worst point is the replay queue's register file in both (142.5, 15.0 um),
+on VDD, 35 um south of the nearest bump row. The flow takes x 41.5 um. The
+whole sign-off's figures are in ``runs/signoff_release_1_2.rst``.
+
+The estimate ranks alignments but does not give the drop. It read 14% below
+the sign-off on the release 1.0 layout and 32% below on the release 1.2
+layout (9.87 against 14.42 mV), because its cell power comes from a uniform
+input activity and its resistances from the router's layer settings. The grid
+change that the estimate put at 28% less drop gave 8% less in the sign-off
+(2.457% to 2.253% at the same alignment, with 1.3 mW more power).
