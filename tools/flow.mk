@@ -234,15 +234,19 @@ floorplan-check: $(FLOW_DIR)/1_floorplan.layout.checked $(FLOW_DIR)/2_place.layo
 		test $$status -eq 0 && ! grep -q '^FAIL ' $*.layout.log
 	@touch $@
 
-# the check must fail on a layout built to miss every target
+# the check must fail on a layout built to miss every target, once sized by its utilization and once
+# against a frozen outline
 floorplan-check-test:
-	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LAYOUT=tests/cases/floorplan_bad/sandpiper_tlb.def \
-		CHECK_SETTINGS=tests/cases/floorplan_bad/settings.tcl $(LAYPNR) -no_splash -log $(BUILD)/floorplan_bad.log \
-		-exit $(FLOORPLAN_CHECK) > /dev/null 2>&1; status=$$?; \
-		test $$status -ne 0 || { echo "the floorplan check passed a bad layout"; exit 1; }; \
-		for name in $$(cat tests/cases/floorplan_bad/expected_failures.txt); do \
-			grep -q "^FAIL *$$name " $(BUILD)/floorplan_bad.log || { echo "no FAIL line for $$name"; exit 1; }; \
-		done
+	@for case in :expected_failures frozen_:frozen_expected_failures; do \
+		settings=tests/cases/floorplan_bad/$${case%%:*}settings.tcl; expected=tests/cases/floorplan_bad/$${case#*:}.txt; \
+		PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LAYOUT=tests/cases/floorplan_bad/sandpiper_tlb.def \
+			CHECK_SETTINGS=$$settings $(LAYPNR) -no_splash -log $(BUILD)/floorplan_bad.log \
+			-exit $(FLOORPLAN_CHECK) > /dev/null 2>&1; status=$$?; \
+		test $$status -ne 0 || { echo "the floorplan check passed a bad layout with $$settings"; exit 1; }; \
+		for name in $$(cat $$expected); do \
+			grep -q "^FAIL *$$name " $(BUILD)/floorplan_bad.log || { echo "no FAIL line for $$name with $$settings"; exit 1; }; \
+		done; \
+	done
 	@echo "floorplan check fails the bad layout on every expected target"
 
 # the scan items must fail on a chain that crosses all four groups and ends on a synchronizer
