@@ -4,11 +4,11 @@ source flow/setup.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# slew repair on the extracted routes
+# slew and hold repair on the extracted routes
 # The global-route estimate misses slews that only the detailed routes show, such as an 83 um net into
-# an output buffer at 354 ps against 320. The nets over the limit are repaired here on extracted
-# parasitics; the cells that the repair adds or resizes are placed among locked neighbours, and only
-# the nets that touch them are routed again.
+# an output buffer at 354 ps against 320, and hold at the fast corner can come out 15 ps below its
+# global-route figure. Both are repaired here on extracted parasitics; the cells that the repair adds or
+# resizes are placed among locked neighbours, and only the nets that touch them are routed again.
 remove_fillers
 set eco_slew_margin 5
 set_extraction_rules_file $extraction_rules
@@ -46,6 +46,7 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 foreach inst $port_buffers {
     $inst setDoNotTouch 1
 }
+repair_timing -hold -hold_margin $hold_margin
 
 # legalize the changed cells only
 set changed {}

@@ -29,6 +29,10 @@ set height [expr {($factor + sqrt($factor ** 2 - $die_aspect * (4.0 * $core_marg
 set rows [expr {int(ceil(($height - 2.0 * $core_margin) / $row_height))}]
 set height [expr {$rows * $row_height + 2.0 * $core_margin}]
 set width [expr {$die_aspect * $height}]
+set sized_width $width
+if {[llength $frozen_outline] == 2} {
+    lassign $frozen_outline width height
+}
 puts [format "cells %.1f um2, macros %.1f um2, die %.3f x %.3f um" $cell_area $macro_area $width $height]
 
 initialize_floorplan -site $site -die_area [list 0 0 $width $height] \
@@ -122,7 +126,10 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$used / ([$core dx] * double([$core dy]))}]
 puts [format "floorplan utilization %.2f%%" [expr {100.0 * $utilization}]]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+# a netlist in the frozen outline fills it as it does, and the log gives the die it alone would take
+if {[llength $frozen_outline] == 2} {
+    puts [format "outline frozen at %.3f x %.3f um; the netlist alone would size it %.3f um wide" $width $height $sized_width]
+} elseif {abs($utilization - $target_utilization) > $utilization_tolerance} {
     error [format "floorplan utilization %.2f%% is off the %.0f%% target" [expr {100.0 * $utilization}] \
         [expr {100.0 * $target_utilization}]]
 }

@@ -15,6 +15,8 @@ set clock_wire_layer M5
 set target_utilization 0.52
 set utilization_tolerance 0.01
 set die_aspect 2.0
+# outline at RTL freeze, a limit of the sign-off configuration, into which later netlists are placed
+set frozen_outline {231.12 115.56}
 set core_margin 1.08
 set site asap7sc7p5t
 set row_height 0.27
@@ -22,7 +24,8 @@ set site_width 0.054
 set edge_keepout 15.0
 set macro_halo 1.08
 set bank_row_bottom 0.50
-set walk_cache_channel 10.0
+# the walk-cache channel takes the routes into both macros' pin edges from the walk unit around it
+set walk_cache_channel 16.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

@@ -79,7 +79,14 @@ foreach inst [$block getInsts] {
 set utilization [expr {$used / ([$core dx] * double([$core dy]))}]
 set detail [format "%.2f%% of the core, target %.0f%% within %.0f points" [expr {100.0 * $utilization}] \
     [expr {100.0 * $utilization_goal}] [expr {100.0 * $utilization_band}]]
-if {$is_placed} {
+if {[llength $frozen_outline] == 2} {
+    lassign $frozen_outline frozen_width frozen_height
+    judge [expr {abs($die_ux - $die_lx - $frozen_width) < 0.005 && abs($die_uy - $die_ly - $frozen_height) < 0.005}] outline \
+        [format "%.3f x %.3f um, frozen at %.3f x %.3f um" [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}] \
+        $frozen_width $frozen_height]
+    verdict NA utilization [format "%.2f%% of the core; the outline is frozen, so the target was judged at RTL freeze" \
+        [expr {100.0 * $utilization}]]
+} elseif {$is_placed} {
     verdict NA utilization "$detail; judged on the floorplan, before placement adds cells"
 } else {
     judge [expr {abs($utilization - $utilization_goal) <= $utilization_band}] utilization $detail
