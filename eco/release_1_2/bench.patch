@@ -33,7 +33,15 @@
    read_t reads[$];
    bit id_busy[8];
    bit beat_active = 0;
-@@ -330,6 +349,10 @@
+@@ -300,6 +319,7 @@
+   bit ar_forbidden = 0;
+   int reads_of[bit [39:0]];
+   longint read_cycles[bit [39:0]][$];
++  longint data_cycles[bit [39:0]][$];
+   int reads_peak = 0;
+   bit [39:0] watch_address = '1;
+   longint watch_seen = -1;
+@@ -330,6 +350,10 @@
    localparam int SHIFTS = 2000;
    logic [23:0] shifted_out[SHIFTS];
    bit [23:0] shifted_in[SHIFTS];
@@ -44,7 +52,7 @@
  
    bit [543:0] nd_history[2];
    int nd_valid = 0;
-@@ -433,6 +456,7 @@
+@@ -433,6 +457,7 @@
      end
      track_core_reset();
      for (int p = 0; p < PORTS; p++) begin
@@ -52,7 +60,7 @@
        request_step(p);
        response_step(p);
      end
-@@ -534,6 +558,7 @@
+@@ -534,6 +559,7 @@
        message = model.accept(p, offer_ray[p], offer[p].va, offer[p].ctx);
        if (message != "") fail(message);
        if (offer[p].rule != RULE_ANY) latency_rule[model.key(p, offer_ray[p])] = offer[p].rule;
@@ -60,7 +68,7 @@
        offer_active[p] = 0;
      end
    endfunction
-@@ -602,6 +627,78 @@
+@@ -602,6 +628,78 @@
      latency_rule.delete(k);
    endfunction
  
@@ -139,7 +147,15 @@
    function automatic bit [1:0] choose_response(bit [39:0] address);
      int roll;
      if (forced_response.exists(address[39:3])) return forced_response[address[39:3]];
-@@ -1737,6 +1834,172 @@
+@@ -685,6 +783,7 @@
+     axi_rvalid = beat_active;
+     if (beat_active && axi_rready === 1'b1) begin
+       id_busy[beat.id] = 0;
++      data_cycles[beat.address].push_back(cycle + 1);
+       if (beat_response[1]) model.bus_error(beat.address);
+       beat_active = 0;
+     end
+@@ -1737,6 +1836,172 @@
        end
        drain(1000);
      end
@@ -312,7 +328,7 @@
    endtask
  
    // port p uses bank p only: VPN[1:0] = p, one page a set
-@@ -1829,7 +2092,8 @@
+@@ -1829,7 +2094,8 @@
      drain(5000);
    endtask
  
@@ -322,7 +338,7 @@
    task automatic test_shift();
      page_t hot[PORTS];
      page_t fresh[16];
-@@ -1854,8 +2118,11 @@
+@@ -1854,8 +2120,11 @@
      for (int n = 0; n < SHIFTS; n++) begin
        @(negedge scan_clk);
        shifted_out[n] = scan_out;
@@ -334,10 +350,20 @@
      end
      @(posedge scan_clk);
      scan_run = 0;
-@@ -1880,19 +2147,90 @@
+@@ -1880,19 +2149,90 @@
      drain(3000);
    endtask
  
+-  function automatic void check_chains();
+-    for (int i = 0; i < 24; i++) begin
+-      bit found;
+-      found = 1;
+-      for (int n = 0; n < SHIFTS; n++) found &= shifted_out[n][i] === 1'b0;
+-      for (int length = 1; length <= SHIFTS / 2 && !found; length++) begin
+-        for (int invert = 0; invert < 2 && !found; invert++) begin
+-          found = 1;
+-          for (int n = length; n < SHIFTS && found; n++) found = shifted_out[n][i] === (shifted_in[n - length][i] ^ invert[0]);
+-        end
 +  // The map has a line "instance group chain position" a register, and comment lines that start with #. Each
 +  // chain must hold positions 0 to its length less one, once each.
 +  function automatic bit read_scan_map();
@@ -380,26 +406,16 @@
 +      if (count[i] == 0 || count[i] != chain_length[i]) begin
 +        fail($sformatf("scan group map %0s: chain %0d has %0d registers at positions up to %0d", path, i, count[i], chain_length[i] - 1));
 +        return 0;
-+      end
-+    end
+       end
+-      if (!found) fail($sformatf("scan_out[%0d] is neither 0 nor scan_in[%0d] delayed by a chain, in either polarity", i, i));
+     end
 +    return 1;
 +  endfunction
 +
 +  // A design without chains holds scan_out at 0 and its pass-through registers load nd_in under the scan clock. A
 +  // stitched netlist shifts chain data through those registers even where a chain's end is cut, so it is held to
 +  // the map: each chain delivers scan_in after its length, inverted when the length is odd.
-   function automatic void check_chains();
--    for (int i = 0; i < 24; i++) begin
--      bit found;
--      found = 1;
--      for (int n = 0; n < SHIFTS; n++) found &= shifted_out[n][i] === 1'b0;
--      for (int length = 1; length <= SHIFTS / 2 && !found; length++) begin
--        for (int invert = 0; invert < 2 && !found; invert++) begin
--          found = 1;
--          for (int n = length; n < SHIFTS && found; n++) found = shifted_out[n][i] === (shifted_in[n - length][i] ^ invert[0]);
--        end
--      end
--      if (!found) fail($sformatf("scan_out[%0d] is neither 0 nor scan_in[%0d] delayed by a chain, in either polarity", i, i));
++  function automatic void check_chains();
 +    bit silent;
 +    bit loads;
 +    if (!read_scan_map()) return;
@@ -431,12 +447,12 @@
 +      else if (wrong >= 0)
 +        fail($sformatf("scan_out[%0d] does not deliver scan_in[%0d] after the map's %0d registers%0s: shift %0d gave %b", i, i, length,
 +                       length[0] ? ", inverted" : "", wrong, shifted_out[wrong][i]));
-     end
++    end
 +    phase("scan chains checked against the scan group map");
    endfunction
  
    task automatic test_faults();
-@@ -2490,6 +2828,115 @@
+@@ -2490,6 +2830,115 @@
      drain(10000);
      wait_cycles(100);
      check_fault_status(0);
@@ -552,7 +568,7 @@
    endtask
  
    // every port holds the same fourteen pages; the hits go first, so that no miss stands in their way
-@@ -3085,6 +3532,140 @@
+@@ -3085,6 +3534,280 @@
      drain(30000);
      answer_limit = 0;
      misaligned_percent = 0;
@@ -572,6 +588,22 @@
 +        in_time += int'(met);
 +      end
 +      if (in_time == 0) fail("no round had all its misses accepted in time to join the walk");
++    end
++    read_latency_min = 6;
++    read_latency_max = 14;
++
++    phase("one late miss of a cold page, accepted at each edge around the walk's last data handshake");
++    read_latency_min = LATE_READ_LATENCY;
++    read_latency_max = LATE_READ_LATENCY;
++    begin
++      int round;
++      round = 0;
++      for (int kind = 0; kind < 4; kind++) begin
++        for (int offset = LATE_FIRST; offset <= LATE_LAST; offset++) begin
++          late_miss(round, offset, kind % 2 == 1, kind >= 2);
++          round++;
++        end
++      end
 +    end
 +    read_latency_min = 6;
 +    read_latency_max = 14;
@@ -690,10 +722,134 @@
 +    end
 +    if (status_count[RSP_OK] - ok_before != 1 + joiners)
 +      fail($sformatf("%0s: %0d requests answered OK, expected %0d", where, status_count[RSP_OK] - ok_before, 1 + joiners));
++  endtask
++
++  // The specification's timing of a miss against the walk of its page. A miss that meets no other request on its way
++  // enters the walkers' queue QUEUE_ENTRY_EDGES edges after the edge that accepted it. A walk counts its last
++  // descriptor as read READ_EDGES edges after that descriptor's data handshake, and a miss that enters the queue at
++  // that edge or earlier joins the walk. A walk that read all four descriptors fills the main TLB in time for a
++  // request accepted FILL_EDGES edges after the data handshake or later.
++  localparam int QUEUE_ENTRY_EDGES = 5;
++  localparam int READ_EDGES = 1;
++  localparam int FILL_EDGES = 3;
++
++  // acceptance of the late miss, in edges from the data handshake of the walk's last descriptor
++  localparam int LATE_FIRST = -9;
++  localparam int LATE_LAST = 6;
++  localparam int LATE_READ_LATENCY = 24;
++
++  // a request offered now is accepted at the given edge when its port is ready
++  task automatic offer_at(int p, page_t page, longint target, output bit [15:0] ray);
++    #0.1;
++    while (cycle + 2 < target) begin
++      @(posedge clk);
++      #0.1;
++    end
++    if (cycle + 2 != target) fail($sformatf("the offer for edge %0d comes at edge %0d", target, cycle + 2));
++    ray = next_ray[p] + 16'(request_queue[p].size());
++    send_page(p, page);
++  endtask
++
++  // Each round walks a page of a region that no other walk has used, from port 0, so that the walk reads all four
++  // descriptors. Once the address handshake of its last descriptor is seen, port 1 offers one miss of the page to be
++  // accepted the given number of edges after that descriptor's data handshake, which the fixed read latency places.
++  // With a companion, port 2 offers a miss of another page in another bank one edge earlier, so that the walkers take
++  // another miss between the end of the walk and the late miss.
++  task automatic late_miss(int round, int offset, bit faulting, bit companion);
++    page_t page;
++    page_t other;
++    walk_t path;
++    bit [39:0] leaf;
++    bit [15:0] late_ray;
++    bit [15:0] other_ray;
++    longint start;
++    longint address_edge;
++    longint data_edge;
++    longint accepted;
++    longint entry;
++    int leaf_reads;
++    int records;
++    int expected_reads;
++    int expected_records;
++    string outcome;
++    string where;
++    page = map_page(1, va_of(9'h180 + round, 1, 1, 4), PAGE_4K);
++    other = map_page(1, va_of(21, 0, 0, 4 * round + 1), PAGE_4K);
++    if (faulting) break_page(page, 3, CAUSE_NOT_PRESENT, 0);
++    path = model.tables.walk(1, page.va[47:12]);
++    leaf = path.path[3];
++    where = $sformatf("round %0d, %0s page%0s", round, faulting ? "non-resident" : "resident", companion ? " with a companion miss" : "");
++    fault_queue.delete();
++    start = cycle;
++    send_page(0, page);
++
++    // the late miss, placed from the leaf's address handshake
++    for (int i = 0; i < 1000 && reads_from(leaf, start) == 0; i++) @(posedge clk);
++    if (reads_from(leaf, start) == 0) begin
++      fail($sformatf("%0s: the walk did not read its level 3 descriptor", where));
++      return;
++    end
++    address_edge = read_cycles[leaf][$];
++    if (companion) offer_at(2, other, address_edge + LATE_READ_LATENCY + offset - 1, other_ray);
++    offer_at(1, page, address_edge + LATE_READ_LATENCY + offset, late_ray);
++    accepted = -1;
++    for (int i = 0; i < 100 && accepted < 0; i++) begin
++      @(posedge clk);
++      accepted = model.accepted_at(1, late_ray);
++    end
++
++    // settle: every walk has ended, and a faulting page has both its requests parked
++    for (int i = 0; i < 3000 && (model.pending() > (faulting ? 2 : 0) || offer_active[1] || offer_active[2] || reads.size() > 0 || beat_active);
++         i++)
++      @(posedge clk);
++    wait_cycles(4 * LATE_READ_LATENCY);
++    if (model.pending() != (faulting ? 2 : 0)) fail($sformatf("%0s: %0d requests pending:%0s", where, model.pending(), model.pending_list(4)));
++
++    // what the specification gives for the timing seen at the ports
++    data_edge = -1;
++    if (data_cycles.exists(leaf)) begin
++      foreach (data_cycles[leaf][i]) begin
++        if (data_cycles[leaf][i] > address_edge && data_edge < 0) data_edge = data_cycles[leaf][i];
++      end
++    end
++    if (data_edge < 0 || accepted < 0) begin
++      fail($sformatf("%0s: no data handshake of the level 3 descriptor or no acceptance of the late miss", where));
++      return;
++    end
++    if (accepted - data_edge != offset)
++      fail($sformatf("%0s: the late miss was accepted %0d edges from the data handshake instead of %0d", where, accepted - data_edge, offset));
++    entry = accepted + QUEUE_ENTRY_EDGES;
++    if (entry <= data_edge + READ_EDGES) begin
++      outcome = "joins the walk";
++      expected_reads = 1;
++    end else if (!faulting && accepted >= data_edge + FILL_EDGES) begin
++      outcome = "hits the main TLB";
++      expected_reads = 1;
++    end else begin
++      outcome = "walks again";
++      expected_reads = 2;
++    end
++    expected_records = faulting ? expected_reads : 0;
++    leaf_reads = reads_from(leaf, start);
++    records = 0;
++    foreach (fault_queue[i]) records += int'(fault_queue[i][39:0] == {4'd1, page.va[47:12]});
++    $display("  %0s: late miss accepted %0d edges from the data handshake, %0s; %0d leaf reads, %0d records", where, accepted - data_edge,
++             outcome, leaf_reads, records);
++    if (leaf_reads != expected_reads || records != expected_records)
++      fail($sformatf("%0s: the miss accepted %0d edges from the data handshake of the last descriptor %0s, but %0d leaf reads and %0d fault records, expected %0d and %0d",
++                     where, accepted - data_edge, outcome, leaf_reads, records, expected_reads, expected_records));
++
++    // resume the parked requests
++    if (faulting) begin
++      fix_page(page);
++      command_done(OP_RESUME, 1, page.va[47:12]);
++    end
++    drain(3000);
++    fault_queue.delete();
    endtask
  
    task automatic test_random();
-@@ -3476,10 +4057,13 @@
+@@ -3476,10 +4199,13 @@
    // test dispatcher
    //   utlb_hit_rate     four micro-TLB hits a cycle, FIGURE utlb_hit_rate
    //   mtlb_hit_rate     four main-TLB hits a cycle on four banks, FIGURE mtlb_hit_rate
