@@ -345,6 +345,133 @@ constraints in a clock-level form to shorten the timing audit.
      - Lock check. A clean rebuild of the patched copy and the ECO database
        byte for byte.
 
+Release 1.2
+-----------
+
+Release 1.2 (the port rules, walkers of eight requests, the walk-cache write
+after the last read and the drop from the chip's bump array) was reviewed with
+the same method (H) by a reviewer who read only the requirements,
+*Sandpiper-TLB plan* and *Sandpiper-TLB interface*, and each finding was checked
+against the release 1.2 RTL. The statements that the reviewer found a testbench
+could not read unambiguously are answered in *Sandpiper-TLB interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Misses to one page arrive faster than its full walker answers. The
+       specification let the miss that waits for room, and every miss queued
+       behind it, join the walk even after its last descriptor read, so a
+       steady stream would keep the walk from ending and its walker from
+       coming free. The RTL is bounded, and the wording was at fault.
+     - serious
+     - The interface states the rule of the RTL. When a walk reads its last
+       descriptor, the misses then in the walkers' queue (at most nine) are
+       the only ones it can still take, while it answers or parks its
+       requests. A later miss walks again, and a miss with no replay slot left
+       to reserve joins nothing until it has one.
+     - Interface wording (Main TLB and micro-TLBs, Replay queue). Join phase
+       of ``+test=collide``.
+   * - H2
+     - A miss of page P waits for room in a full walker when INV_PAGE(P)
+       starts, and misses that wait for a walker are not waited for. By the
+       old sentence, a miss to P looked up after the acknowledge queues behind
+       it and joins the walk that read P's old descriptors, so it is answered
+       with the old address.
+     - serious
+     - The same rule. A miss whose lookup follows an invalidation's
+       acknowledge never joins a walk that read its last descriptor before it
+       and walks again. The interface also says that a walker a miss waits to
+       join is waited for by the invalidation unless its walk has faulted.
+     - Interface wording (Main TLB and micro-TLBs, Invalidation). Join phase
+       of ``+test=collide``.
+   * - H3
+     - The plan sized release 1.2's die to 241.38 x 120.69 um to keep 52% at
+       the floorplan. The outline has been a limit of the sign-off
+       configuration since RTL freeze (26,708 um2), and no target may be
+       relaxed, so that layout fails the sign-off.
+     - serious
+     - Release 1.2 keeps the outline frozen at RTL freeze, 231.12 x 115.56
+       um, which its netlist fills to 56.96% at the floorplan. The 52% target
+       was judged at RTL freeze (52.25%). The plan and the integration notes
+       say so.
+     - The sign-off's goals check (die area). The floorplan check's outline
+       item (``make floorplan-check``).
+   * - H4
+     - "A miss never joins a walk that has already faulted" is false for a
+       miss that was in the walkers' queue when the walk read its faulting
+       descriptor. That miss joins while the walk parks its requests, and a
+       bench that checks the sentence would fail a correct design.
+     - moderate
+     - The sentence becomes "A miss never joins a walk that had faulted when
+       it met the walk."
+     - Interface wording (Fault record).
+   * - H5
+     - "Two requests can be held behind it once it is high" does not say when
+       ``tpN_req_ready`` is 1, so a testbench cannot predict it. Nothing
+       forbids a traversal unit from holding ``tpN_rsp_ready`` until
+       ``tpN_req_ready`` rises, which stops the port for good when a response
+       or a second request waits behind a full output register.
+     - moderate
+     - The interface gives the exact rule (the count of six, the return hold,
+       the second entry while the output register is held) and requires that
+       ``tpN_rsp_ready`` never wait for ``tpN_req_ready``.
+     - Interface wording (Latency and rate). The latency monitor of
+       ``+test=utlb_hit_latency``.
+   * - H6
+     - Drops of the levels of a hierarchy add, and the block takes the whole
+       3% of each rail, leaving the chip nothing for the drop above M9.
+     - moderate
+     - No change. The block takes the whole 3% of each rail as the
+       specification's limit sets it (2.4% at its own power in the functional
+       workload), and the chip's share of the drop above M9 is the chip's, as
+       the integration notes say.
+     - none needed (no change)
+   * - H7
+     - The replay section gave about 70 cycles for a RESUME. A RESUME waits
+       for the walkers to take each resumed request, and one that meets a full
+       walker of its page waits for room, which comes only as that walk
+       answers. With ``tpN_rsp_ready`` held at 0, BUSY stays 1 far longer.
+     - moderate
+     - The replay section says that a response that waits for
+       ``tpN_rsp_ready`` can delay the completion of a RESUME or ABORT, as it
+       delays every walk.
+     - Interface wording (Replay queue).
+   * - H8
+     - With hits every cycle and ``tpN_rsp_ready`` at 1, a walk result for the
+       port waits, because hits take the output register first, and
+       ``tpN_req_ready`` falls until it has loaded. The port does not take one
+       request a cycle although the rate rule's conditions hold.
+     - minor
+     - The rate rule adds that no result of the port's misses waits for the
+       output register.
+     - Interface wording (Latency and rate).
+   * - H9
+     - A main-TLB hit behind an earlier miss of its port whose bank is busy
+       passes to the main TLB only after that miss, so its latency exceeds 6
+       although its own bank and return path are free.
+     - minor
+     - The latency 6 rule adds that no earlier miss of its port waits in its
+       miss queue.
+     - Interface wording (Latency and rate).
+   * - H10
+     - The plan said that the current runs about 35 um from the nearest bump
+       row to the south edge, but that row is at y 49.9 um. Neither document
+       said whether a site whose bump overlaps the die with its centre off it
+       feeds the block.
+     - minor
+     - A site feeds the block only when its centre lies on the die, the more
+       pessimistic model. The replay queue's register file, the largest load
+       near the south edge (near y 15 um), lies about 35 um south of the
+       nearest bump row.
+     - Plan (Power grid and IR drop). Integration notes (Power).
+
 Status on the final layout
 --------------------------
 

@@ -194,30 +194,64 @@ Latency is counted in rising edges of ``clk`` from the edge that accepts the
 request (E0) to the edge that loads the response into the output register, that
 is, the first edge at which ``tpN_rsp_valid`` is 1 for it.
 
-* A micro-TLB hit, and a misaligned request, have latency 1 when the output
-  register is free or being emptied on that edge. Hits and misaligned requests
-  of one port load in the order in which they were accepted, so the rule holds
-  for one that finds none of them waiting ahead of it.
+* A micro-TLB hit or a misaligned request loads the output register at the
+  first edge after E0 at which the register is empty or being emptied
+  (``tpN_rsp_valid`` 0 or ``tpN_rsp_ready`` 1 at that edge) and every hit and
+  misaligned request of its port accepted before it has loaded at an earlier
+  edge. Its latency is therefore 1 when the register is empty or being emptied
+  at E1 and no earlier hit or misaligned request of its port is still waiting
+  after E0. It takes the register ahead of every other response, and once
+  accepted it never waits for a miss of its port.
 * A main-TLB hit has latency 6 when no other request uses its bank or its port's
-  return path, and at most 9 when it meets only micro-TLB hits of its own port
-  with ``tpN_rsp_ready`` at 1. Other requests on its bank, or other responses to
-  its port, can delay it without bound.
+  return path and no earlier miss of its port waits in its miss queue, and at
+  most 9 when it meets only micro-TLB hits of its own port with
+  ``tpN_rsp_ready`` at 1. Other requests on its bank, or other responses to its
+  port, can delay it without bound.
 * Each port accepts one request a cycle while its requests hit the micro-TLB,
-  ``tpN_rsp_ready`` is held at 1 and at most four of its misses wait to pass to
-  the main TLB, so the block sustains four translations a cycle. The same holds for main-TLB hits whose four requests of each cycle fall
-  on four different banks.
+  ``tpN_rsp_ready`` is held at 1, at most four of its misses that have left the
+  lookup stage wait to pass to the main TLB, and no result of its misses waits
+  for the output register, so the block sustains four translations a cycle. The
+  same holds for main-TLB hits whose four requests of each cycle fall on four
+  different banks.
 
-``tpN_req_ready`` is a registered output. Two requests can be held behind it
-once it is high. When a main-TLB result, walk result or ABORTED or BUS_ERROR
-response is waiting for the output register, ``tpN_req_ready`` goes to 0 and
-stays 0 until the requests already accepted have left the lookup stage and that
-waiting response has been loaded. This keeps the response queue draining when
-the port offers hits continuously with any pattern of ``tpN_rsp_ready``. A port
-holds at most six accepted requests whose response has not been loaded into the
-output register and which have not passed to the main TLB, and
-``tpN_req_ready`` is 0 after an edge that leaves six such requests in the port.
-A micro-TLB hit never waits for a miss of its port. A response that waits for ``tpN_rsp_ready`` holds the shared return path, so it
-can delay main-TLB hits and walk results of every port until it is taken.
+Behind ``tpN_req_ready`` a port holds accepted requests in a lookup stage and a
+second entry. A request accepted at an edge is in the lookup stage after it,
+unless the lookup stage keeps a hit or misaligned request that did not load on
+that edge. The request then waits in the second entry and moves to the lookup
+stage on the edge at which that one leaves. The lookup stage passes a miss to
+the port's miss queue of six entries on the next edge, whatever the output
+register does. Misses pass from the miss queue to the main TLB in the order of
+acceptance, at the earliest at E2, and later while their bank takes a miss of
+another port (each bank serves the ports in turn), cannot take one, or is held
+by an invalidation. When a miss passes is not visible at the ports. Main-TLB
+results, walk results and ABORTED responses reach the port over the shared
+return path and wait in its response queue, which holds two. They load the
+output register only at an edge at which the register is empty or being emptied
+and the lookup stage holds no hit or misaligned request.
+
+``tpN_req_ready`` is a registered output. Once the core is out of reset and the
+sweep after it has ended, it is 1 after an edge unless one of these holds, and
+then it is 0:
+
+* The edge leaves six requests in the port that have neither loaded the output
+  register nor passed to the main TLB (in the lookup stage, the second entry
+  and the miss queue). No request is accepted beyond these six.
+* The port's return hold is set after the edge. It is set by an edge before
+  which responses waited in the response queue and at which none of them
+  loaded the output register, and it stays set after every later edge until
+  one after which the response queue is empty.
+* On the edge the output register held a response that was not taken
+  (``tpN_rsp_valid`` 1 and ``tpN_rsp_ready`` 0), the lookup stage held a
+  request, and a request was accepted or waited in the second entry.
+
+A response that waits for ``tpN_rsp_ready`` holds the shared return path, so it
+can delay main-TLB hits and walk results of every port until it is taken. The
+traversal unit must therefore never make ``tpN_rsp_ready`` wait for
+``tpN_req_ready``. While a response in the output register is not taken, a
+waiting response in the response queue, or a hit or misaligned request in the
+lookup stage with a request behind it, keeps ``tpN_req_ready`` at 0, so a unit
+that waited would stop its port for good and, through the return path, the
+walks and main-TLB hits of the other ports.
 
 Addresses and page tables
 -------------------------
@@ -324,7 +358,13 @@ integration: ARLEN 0, ARSIZE 3 (8 bytes), ARBURST INCR, ARCACHE 0, ARPROT 0,
 ARLOCK 0, ARQOS 0; RLAST is not read. Read data may return in any order between
 IDs. A walk that ends with BUS_ERROR fills nothing and parks nothing: each of its
 requests is answered with BUS_ERROR. A walk writes its table descriptors into the
-walk cache only after its last read.
+walk cache only after its last read. A walk that ends with a leaf or a fault
+writes the level-1 and level-2 table descriptors it has read, unless an
+invalidation started while it was in flight, and has written them by the time it
+answers or parks its first request. A walk that ends with BUS_ERROR writes none.
+A walk that starts after an earlier walk has answered or parked a request
+therefore finds the descriptors that the earlier walk wrote, unless a later
+write to the same set or an invalidation has removed them.
 
 Fault record
 ------------
@@ -334,7 +374,8 @@ then sends one 64-bit record over ``flt_valid``, ``flt_ready`` and
 ``flt_data[63:0]``. Every parked request is therefore covered by a record sent
 after it was parked. A request that later misses on a page that is still not
 resident walks again and sends another record, so software can receive several
-records for one page. A miss never joins a walk that has already faulted.
+records for one page. A miss never joins a walk that had faulted when it met
+the walk.
 
 .. list-table:: Fault record
    :header-rows: 1
@@ -362,23 +403,36 @@ Replay queue
 
 The queue holds 64 parked requests (port, context, ray ID and ``VA[47:6]``).
 Each request of a faulted walk is parked in a free slot. The walk unit reserves
-a slot for every request that is walking, waiting to park or resumed, so a
-faulted walk always finds its slots. A new miss starts a walk only while a slot
-is left to reserve for it; otherwise it waits, holding no translation, until a
-resume or abort frees slots. A resumed request keeps the slot it leaves and
-starts its walk ahead of new misses, so a resume or abort always finishes.
+a slot for every request that is walking, waiting to join a walk, waiting to
+park or resumed, so a faulted walk always finds its slots. A miss reserves its
+slot when it leaves the head of the walkers' queue, whether it joins a walk,
+waits to join one or starts one. The reservation ends when the request is
+answered, or becomes the parked request's slot. While every slot is parked or
+reserved, the miss at the head of the walkers' queue waits, holding no
+translation, until a walk answers a request (resumed requests included) or an
+abort frees slots. A resumed request keeps the slot it leaves. It does not pass
+through the walkers' queue and enters the walkers ahead of the miss at its head,
+though after a miss that waits to join a full walker, so a resume or abort
+always finishes.
 
 ``RESUME(ctx, VPN)`` removes every parked request with that context and VPN and
-sends each as a new miss to the walkers, where it walks again. ``ABORT(ctx, VPN)``
-removes them and answers each with status ABORTED. Both read every slot, so they
-take about 70 cycles of ``clk``. A request that is parked after such a command
+hands each to the walkers, where it walks again. ``ABORT(ctx, VPN)`` removes them
+and answers each with status ABORTED. Both read every slot, so they take about
+70 cycles of ``clk`` when nothing holds them up. A RESUME waits until the
+walkers take each resumed request, and a resumed request that meets a full
+walker of its page waits for room there, which comes only as that walk answers
+or parks its requests. An ABORT waits until the return path takes each ABORTED
+response. A response that waits for ``tpN_rsp_ready`` can therefore delay the
+completion of a RESUME or ABORT (BUSY stays 1), as it delays every walk. A
+request that is parked after such a command
 has passed its slot (for example the result of a walk of the same page that was
 in flight when software made the page resident) stays parked and is announced by
 its own fault record, so software sees the page again.
 
-A resumed request joins a walk of its page as a miss does. Resumed requests and
-new misses to the same page may walk at the same time; the order in which they
-are answered is free.
+A resumed request joins a walk of its page that has not yet read the descriptor
+that ends it, waiting for room if that walker is full, and otherwise starts a
+walk. Resumed requests and new misses to the same page may walk at the same
+time; the order in which they are answered is free.
 
 Release 1.1 adds ``ABORT_CTX(ctx)``, which removes every parked request of that
 context, whatever its VPN, and answers each with status ABORTED on its own port,
@@ -423,16 +477,34 @@ with latency 1. A fill of another page takes a free entry while there is one,
 so a port that touches at most 14 pages after an invalidation keeps them all. A request
 that misses its port's micro-TLB goes to main-TLB bank ``VPN[1:0]``,
 set ``VPN[8:2]``. A main-TLB hit answers the request and fills the port's
-micro-TLB. A main-TLB miss goes to the walkers; misses with the same context and
-VPN that meet while a walk has not yet read the descriptor that ends it join
-that walk and are answered by it. A miss that comes later walks again. Misses
-meet the walks in the walkers' queue, which holds eight misses in the order in
-which the banks pass them on. A miss that finds the queue full waits in its bank
-and meets a walk only when it enters the queue, and a miss that waits for a
-replay slot has not yet met a walk. A miss that meets the walk of its page while
-that walker has no room waits, and holds up the misses behind it, until the
-walker has room. It then joins the walk even if the walk has read its last
-descriptor meanwhile, and so do the misses queued behind it.
+micro-TLB.
+
+A main-TLB miss goes to the walkers' queue, which holds the miss at its head and
+eight behind it in the order in which the banks pass them on. A miss that finds
+the queue full waits in its bank. A miss meets a walk of the same context and
+VPN if, at some time while the miss is in the walkers' queue, that walk has not
+yet read the descriptor that ends it. Misses leave the head of the queue one at
+a time. A miss at the head first reserves a replay slot (see Replay queue).
+While none is left it waits there, holding up the misses behind it, and takes
+part in no walk. With its slot it joins a walk that it has met, provided that
+walk has not yet answered or parked all its requests, and is answered by it.
+Otherwise it starts a walk of its own. Which of two such walks of its page it
+joins is free. A walker holds eight requests. A miss that would join a walk
+whose walker is full waits at the head until that walker has room, and then
+joins, and the walk neither ends nor sends its fault record before that. After a
+walk has read its last descriptor it therefore takes only misses that were then
+in the walkers' queue, at most nine, and a miss that enters the queue later
+walks again. A miss that meets no other request on its way enters the walkers'
+queue at the fifth rising edge of ``clk`` after the edge that accepts it. A walk
+has read its last descriptor at the first rising edge of ``clk`` after the data
+handshake that returns that descriptor, and a miss that enters the walkers'
+queue at that edge or earlier meets it. A successful walk that read all four
+descriptors fills the main TLB in time for a request of its page accepted at
+the third edge after that data handshake or later, when the walk meets no other
+walk or lookup. A miss whose main-TLB lookup follows the acknowledge of an
+invalidation never joins a walk that read its last descriptor before that
+acknowledge.
+
 A successful walk fills the main TLB at the 4 KiB index that missed, with the
 page's size, and the micro-TLB of each port whose request it answers. Copies of
 one large page can therefore stand in several sets and several micro-TLBs.
@@ -466,11 +538,15 @@ banks and the walk cache:
 
 Entries that do not match stay, in the micro-TLBs as well as in the main TLB.
 
-When the command starts, main-TLB lookups and walk starts are held. Lookups and
-walks already in flight finish and answer their requests, but fill nothing.
-Walks that have faulted and wait for a replay slot, and misses that wait for a
-walker, hold no translation and are not waited for. After the in-flight work has
-drained, the sweep takes at most 768 cycles of ``clk`` (384 for INV_ALL). It
+When the command starts, main-TLB lookups and walk starts are held. Lookups
+that have read their bank, and walks that have started, finish and answer their
+requests but fill nothing, and misses that have met such a walk still join it.
+The sweep starts once no such lookup is left and every walk has answered all
+its requests or has faulted, so a miss that waits to join a full walker is
+waited for with that walker unless its walk has faulted. Walks that have faulted
+and park their requests or wait for the fault channel, misses that wait in a
+bank or in the walkers' queue for a replay slot or a free walker, and lookups
+held before reading their bank hold no translation and are not waited for. The sweep takes at most 768 cycles of ``clk`` (384 for INV_ALL). It
 writes the matching entries of every set of each bank (128) and of the walk
 cache (256) invalid. The held lookups and walks then go on and the command is
 acknowledged. Every response whose walk or lookup started after the acknowledge

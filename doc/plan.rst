@@ -230,7 +230,12 @@ alternate cycles, and the waiting response would then never load.
 
 Misses leave the bank at E4 for the miss table in ``tlb_walk_unit``. A miss to a
 page whose walk has not yet read the descriptor that ends it joins that walk,
-and a later miss walks again. A walker holds eight requests. When it is full, a
+and a later miss walks again. When a walk reads its last descriptor, the miss
+table counts the misses then in the walkers' queue and the dispatch register,
+and while the walk answers or parks its requests it takes misses of its page
+only from among those. A miss that enters the queue later walks again, and a
+miss in the dispatch register joins nothing while no replay slot is left to
+reserve for it. A walker holds eight requests. When it is full, a
 miss of its page waits in the dispatch register for room, and the walker neither
 ends nor sends its fault record until that miss has joined. A walk reads at most
 four descriptors and usually one, because the walk cache holds the level-1 and
@@ -248,8 +253,10 @@ order:
 #. The micro-TLBs clear their matching entries in the first cycle, and every
    return item and every lookup or walk in flight loses its right to fill.
 #. Main-TLB lookups and walk starts are held.
-#. ``tlb_cmd`` waits until no lookup is in a bank pipeline and no active walker
-   is reading descriptors.
+#. ``tlb_cmd`` waits until no lookup is in a bank pipeline and every walker is
+   idle, parking its requests or sending its fault record. A walker that is
+   still walking, filling or answering, or that a miss waits to join before
+   it answers, is waited for.
 #. The four banks and the walk cache start their sweeps together and write the
    matching entries of every set invalid. Every macro has a single port, and a
    set's match is registered before it steers the write. A bank takes two cycles
@@ -266,7 +273,10 @@ the replay queue is full. The walker of a 65th faulting request waits for a
 slot, the invalidation waits for that walker, and the resume or abort that would
 free a slot cannot start until the invalidation is acknowledged.
 
-Resume and abort read all 64 slots of the replay queue and take about 70 cycles.
+Resume and abort read all 64 slots of the replay queue and take about 70 cycles
+when nothing holds them up. A resume waits for the walkers to take each resumed
+request, and an abort for the return path to take each ABORTED response, so a
+response that waits for ``tpN_rsp_ready`` can delay either.
 Setting a table base is a single write into ``tlb_walk_unit``.
 
 Clocks, modes and resets
@@ -542,11 +552,13 @@ The final outline is set from the synthesis at the chosen ``UTLB_ENTRIES``, so
 that cells and macros fill 52% of the core at the floorplan, and is set again if
 the netlist moves before RTL freeze. At 14 entries the synthesized cells take
 8,931.3 um2 with every flop counted at its scan twin, and with the macros
-13,459.1 um2. The floorplan stage sizes the die to 231.12 x 115.56 um, which
-gives 52.25% at the floorplan (run route_final in the run table). Release 1.2
-adds 2,342 registers in the ports and walkers, and its floorplan sizes the die to
-241.38 x 120.69 um, 52.17% at the floorplan. For scale, 16 entries would add 2,336 flops
-(851 um2) and raise the utilization of a 212 x 106 um core to about 56%.
+13,459.1 um2. That netlist sizes the die to 231.12 x 115.56 um, which gives
+52.25% at the floorplan (run route_final in the run table). From RTL freeze on
+the outline is a limit of the sign-off configuration and does not move with the
+netlist. Release 1.2 adds 2,342 registers in the ports and walkers and keeps the
+outline, which its netlist fills to 56.96% at the floorplan. For scale, 16
+entries would add 2,336 flops (851 um2) and raise the utilization of a
+212 x 106 um core to about 56%.
 
 Edges and keep-outs
 ~~~~~~~~~~~~~~~~~~~
@@ -571,7 +583,9 @@ which leaves 48.2 um for the four bank channels and the gaps between banks.
 The two walk-cache macros stand on the south edge near its middle, mirrored in
 the same way around the walk-cache logic, with the replay-queue macro beside
 them and the walkers and the AXI4 master to the west. Together they are
-2 x 16.72 + 8.36 = 41.8 um wide. The south band is 42.0 um high (the walk-cache
+2 x 16.72 + 8.36 = 41.8 um wide. The walk-cache macros' pin edges face each
+other across a 16 um channel, which takes the routes into both pin edges from
+the walk unit around it. The south band is 42.0 um high (the walk-cache
 macros) and the bank row 21.6 um, which leaves 106 - 63.6 = 42.4 um for the port
 slices, the crossbar and the miss table.
 
@@ -701,11 +715,14 @@ Power grid and IR drop
 Signal routing uses M1 to M7. M8 and M9 carry power only. The chip's bump
 array has a 50 um pitch and carries both nets, VDD and VSS on alternate sites
 in both directions. It is not centred on each block, so the drop is judged at
-the alignment that gives the largest drop: the lower-left site 41.5 um east
-and 49.9 um north of the die's corner, with VSS on it. Two rows of four sites
-then fall on the die, four of each net, and no bump covers the south 42 um. Each
-bump is a 16 um square and feeds every M9 strap of its own net under it. The
-drop is judged at SS (0.63 V). The functional load is judged at 1.25 times its
+the alignment that the router's estimate ranks worst (*Sandpiper-TLB
+integration notes*, section "Power", gives the search): the lower-left site
+41.5 um east and 49.9 um north of the die's corner, with VSS on it. A site feeds
+the block only when its centre lies on the die. A site whose centre is off the
+die feeds nothing, even where its bump overlaps the die, which is the more
+pessimistic model. Two rows of four sites then fall on the die, four of each
+net, and no bump covers the south 42 um. Each bump is a 16 um square and feeds
+every M9 strap of its own net under it. The drop is judged at SS (0.63 V). The functional load is judged at 1.25 times its
 power, so its limit at its own power is 3% / 1.25 = 2.4% (15.1 mV). The shift
 limit is 3% (18.9 mV).
 
@@ -762,10 +779,12 @@ The first grid (M7 straps every 10.8 um, 1.6 um M8 and M9 straps every
 12.5 um, three feed points on one strap a bump) dropped about 3.5% at this
 power, spread over every level of the grid (run grid_drop_layers). The grid of
 releases 1.0 and 1.1 (M5 every 5.4 um, M7 0.544 um) read 2.46% on VDD at the
-worst alignment of the chip's array, in the south strip. The current run from
-the nearest bump row to the south edge is about 35 um, and the rails and every
-strap level share the drop, so M5 straps every 2.7 um shorten the run along
-each rail and wider M7 straps carry the current south (run bump_alignment).
+worst alignment of the chip's array, in the south strip. The replay queue's
+register file, the largest load near the south edge, lies about 35 um south of
+the nearest bump row (the row's centre at y 49.9 um, the macro's near y 15 um).
+The rails and every strap level share the drop on that run, so M5 straps every
+2.7 um shorten the run along each rail and wider M7 straps carry the current
+south (run bump_alignment).
 The sign-off's figures on the release 1.2 layout stand in the README.
 
 Implementation targets
@@ -781,7 +800,8 @@ Implementation targets
    * - Threshold voltages
      - SLVT at most 28% of cells, LVT and RVT free
    * - Outline
-     - rectangle, 2:1, long side east-west, 52% utilization at the floorplan
+     - rectangle, 2:1, long side east-west, 52% utilization at the floorplan at
+       RTL freeze, then frozen
    * - Routing layers
      - signal M1 to M7, power only on M8 and M9
    * - Scan
@@ -799,7 +819,10 @@ die of 231.12 x 115.56 um (26,708 um2), a core 1.08 um inside it on every side,
 and a starting utilization of 52.25% of the 25,964 um2 core: 8,930 um2 of
 cells and 4,528 um2 of macros from the synthesized netlist of 50,580 cells,
 and 108 um2 that the floorplan adds with its tap cells and scan flops. The die
-size stands as a goal of the sign-off configuration.
+size stands as a goal of the sign-off configuration, and the 52% target is
+judged at this floorplan only. Release 1.2 keeps this outline. Its netlist of 56,007 cells takes
+10,154 um2 of cells and 4,528 um2 of macros and fills 56.96% of the core at the
+floorplan, with the tap cells and scan flops that the floorplan adds.
 
 After the freeze, an RTL change needs a reason from a sign-off report, a review
 finding or a failing test, named in its commit.
