@@ -134,7 +134,7 @@ alignment taken from release 1.0 (9.67 mV). An offset in x above 41.38 um
 leaves four columns of sites on the die instead of five. The sign-off
 measured both on the same layout, with power and drop alone:
 
-.. list-table:: Sign-off on the release 1.2 layout, worst net
+.. list-table:: Sign-off on the first release 1.2 layout, worst net (run precheck_1_2_large)
    :header-rows: 1
 
    * - Alignment (x, y, lower-left net)
@@ -148,8 +148,28 @@ measured both on the same layout, with power and drop alone:
      - 0.712% at 24.52 mW
 
 The worst point is the replay queue's register file in both (142.5, 15.0 um),
-on VDD, 35 um south of the nearest bump row. The flow takes x 41.5 um. The
-whole sign-off's figures are in ``runs/signoff_release_1_2.rst``.
+on VDD, 35 um south of the nearest bump row. The flow takes x 41.5 um.
+
+The release 1.2 layout was then placed in the frozen outline of 231.12 x
+115.56 um (``runs/layout_1_2.rst``). On that layout the estimate ranked
+x 49.9 um, y 49.9 um with VSS on the lower-left site first (14.06 mV on VSS),
+and the sign-off, with power and drop alone in the functional workload at
+63.63 mW, disagreed:
+
+.. list-table:: Sign-off on the release 1.2 layout in the frozen outline (run precheck_1_2)
+   :header-rows: 1
+
+   * - Alignment (x, y, lower-left net)
+     - func
+   * - 49.9, 49.9, VSS
+     - 2.208% (13.91 mV)
+   * - 41.5, 49.9, VSS
+     - 2.339% (14.74 mV)
+
+The flow keeps x 41.5 um, the larger of the two. Its VDD sites stand about
+50 um east and west of the replay queue's register file in the row at
+y 49.9 um and straight above it at y 99.9 um. The whole sign-off's figures are in
+``runs/signoff_release_1_2.rst``.
 
 The estimate ranks alignments but does not give the drop. It read 14% below
 the sign-off on the release 1.0 layout and 32% below on the release 1.2

@@ -68,3 +68,20 @@ ci_regression,2026-12-26,dbf2f81,ci,,,,,,,,clean clone of dbf2f81: .ci/run with 
 signoff_record_1_0,2026-12-26,b96950f,signoff,27.1,0.0,8.2,0,0,10428.2,65227,make signoff-1.0 (--record) from a clean checkout of b96950f beside the locked files with an empty build folder: first whole run of the 1.0 configuration since design.toml; SIGNOFF PASS in both workloads (29 passed each; lock 3/3; rebuilt 11/11); figures equal the recorded rows; own checks pass; 10228 s; GDS a8ebe474...
 ci_regression_2,2026-12-26,70cdfe4,ci,,,,,,,,clean clone of 70cdfe4: .ci/run (nproc/4 = 3 targets at once) with an empty HOME passed in 943 s beside the timing audit of run signoff_regression_1_1; seed sweep 720 runs matched the list; invalidate mutants 10 of 10 fail
 signoff_regression_1_1,2026-12-26,70cdfe4,signoff,26.9,0.0,8.2,0,0,10429.5,65239,make signoff (--record) of the ECO configuration from a clean checkout of 70cdfe4 (build filled by make in that checkout at dbf2f81; no stage input changed): SIGNOFF PASS in both workloads (30 passed each incl. lock rebuilt frozen goals); own checks pass; 7576 s; DEF netlist SPEF and text views byte for byte as signoff_release_1_1; GDS 2364ec9b... (dated); lines 99.16% branches 97.65%
+bump_alignment,2026-12-27,00f52a6,floorplan,,,,,,,,make bump-alignment RELEASE=1.0 on the rebuilt 1.0 layout: router estimate of 132 alignments of one 50 um array with alternating nets; worst x 40 y 49.9 VSS first (VDD 13.38 mV); sign-off power and ir there: func 2.4567% VDD at u_replay (fail against 2.4) at 61.5 mW; shift pass; layer study: rails and every strap level share the drop; placed trials M5 every 2.7 um and M7 0.816 um: VSS 8.55 -> 5.31 mV VDD 6.08 -> 4.82 mV
+walker_slots,2026-12-27,-,bench,,,,,,,,workload window (workload_end_ns - workload_start_ns) with the release 1.1 bench: 1.1 4471 ns; port change 4191; walker changes 4471; both at 4 requests a walker 5102; at 8 4700; at 16 4420; 8 taken
+layout_1_2_trial4,2026-12-27,ac11617-dirty,final,19.7,0.0,6.3,0,0,,,"release 1.2 RTL with 4 requests a walker, flow at HEAD: 54176 cells 15742 registers in synthesis; extracted setup +19.7 ps SS hold +6.3 ps FF; no router violation; views built; superseded by the 8-request RTL"
+route_1_2_large,2026-12-27,c62d2ab,final,10.3,0.0,5.1,0,0,15482,,release 1.2 with the die sized for 52% (241.38 x 120.69 um): extracted setup +10.3 ps SS hold +5.1 ps FF (flow); no router violation; abandoned because the die area at RTL freeze is a limit of the sign-off configuration
+checks_1_2_large,2026-12-27,20c1fb3,checks,,,,,,,,own checks on route_1_2_large: skew 34.7/20.3 ps; stagger SS 252.3/247.9/248.3; chains 678-701; model check 0 failed; four-state pass
+precheck_1_2_large,2026-12-27,2b5ed91,signoff,23.9,,3.2,,,,,"signoff --only slack,electrical (func) on route_1_2_large: 36/36 setup +23.9 hold +3.2 ps; 13/13; --only power,ir: x 40 y 49.9: func 2.253% shift 0.698%; x 41.5 y 49.9: func 2.289% (14.42 mV) shift 0.712% at 62.76/24.52 mW"
+bench_1_2,2026-12-27,02981b5,bench,,,,,,,,"twelve runs (Verilator): release 1.2 bench on release 1.1 RTL: utlb_hit_latency 14 errors, faults 24, collide 9, others pass; on release 1.2 RTL all twelve pass; strict shift check passes the 1.0 final netlist and fails it with scan_out[5] tied to 0"
+seeds_1_2,2026-12-27,02981b5,bench,,,,,,,,"make seeds: 720 runs (1.0 and 1.2 benches, seeds 1-30): matches the known failures (4 listed 1.0 failures, none of 1.2)"
+model_r4,2026-12-27,36e24cc,model,,,,,,,,"make model on the release 1.2 models: all 20 runs give their required result (messages_two_slots 5,014,596 states; pipeline 901,350); FULL_WALKER_STARTS_WALK fails as required"
+ci_1_2,2026-12-27,732651c,ci,,,,,,,,"clean clone of 732651c: .ci/run with an empty HOME passed in 867 s (3 targets at once); mutants on release 1.2 pass with control survivors 97, 99 (new: open_count) and 107"
+layout_1_2_trials,2026-12-27,c62d2ab-dirty,route,,,,,,,,frozen outline 231.12 x 115.56 (56.96%): first GR overflow / repaired GR setup at SS: as first laid out 6337/-138.3; routability-driven placement same; M5 5.4 um 3342/-26.2; 4 requests a walker 4836/-50.8; M5 5.4+routability 5090/-56.5; 4 requests+M5 5.4+routability 3927/+0.7 (clean); walk-cache channel 16 um 1568/+1.1 (clean; extracted hold -5.4 ps at FF)
+route_1_2,2026-12-27,ca98057,final,12.1,0.0,12.0,0,0,,,"release 1.2 in the frozen outline 231.12 x 115.56 um (56.96% at the floorplan), walk-cache channel 16 um: placed setup -49.0, after CTS +27.5, repaired GR +1.1 ps; ECO on extracted routes (slew and hold): 1416 cells added or resized, 2806 nets rerouted; extracted setup +12.1 ps SS hold +12.0 ps FF; no router violation"
+checks_1_2,2026-12-27,ca98057,checks,,,,,,,,make clock-checks final-check views-check model-check sim-x on route_1_2: skew 33.9 ps SS 20.6 FF; insertion means SS 352.1-357.4 FF 211.6-215.3; hclk 220.2/125.1; stagger SS 239.3/245.4/244.2 FF 259.5/252.8/254.8; outline frozen; 24 chains 677-702 (1.037); groups 24.58-25.45%; model check 0 failed; four-state pass
+precheck_1_2,2026-12-27,ca98057,signoff,12.3,,9.4,,,,,"signoff --only slack,electrical (func) on route_1_2: slack 36/36 setup +12.3 ps hold +9.4 ps; electrical 13/13; --only power,ir (func, 63.63 mW): x 49.9 y 49.9 VSS 2.208% (13.91 mV); x 41.5 y 49.9 VSS 2.339% (14.74 mV)"
+bench_m99,2026-12-27,2323931,bench,,,,,,,,collide phase of 64 late-miss rounds: release 1.2 passes all twelve runs; control mutant 99 (open_count decrement inverted) fails collide with 8 errors (companion rounds at offsets -3 to 0)
+scan_dead_1_2,2026-12-27,6dc4241,bench,,,,,,,,"make scan-dead-test on route_1_2: the shift run on a copy of the final netlist with scan_out[5] tied to 0 ends BENCH FAIL (cycle 440: scan_out[5] stays 0 through the shift; the map gives chain 5 701 registers)"
+seeds_1_2b,2026-12-27,6dc4241,bench,,,,,,,,"make seeds with the final release 1.2 bench: 720 runs match the known failures; all 360 runs of the 1.2 bench pass"
