@@ -33,7 +33,7 @@
    read_t reads[$];
    bit id_busy[8];
    bit beat_active = 0;
-@@ -300,6 +319,7 @@
+@@ -300,10 +319,12 @@
    bit ar_forbidden = 0;
    int reads_of[bit [39:0]];
    longint read_cycles[bit [39:0]][$];
@@ -41,7 +41,12 @@
    int reads_peak = 0;
    bit [39:0] watch_address = '1;
    longint watch_seen = -1;
-@@ -330,6 +350,10 @@
+   bit watch_hold = 0;
++  bit hold_reads = 0;
+ 
+   int flt_ready_percent = 100;
+   bit flt_hold = 0;
+@@ -330,6 +351,10 @@
    localparam int SHIFTS = 2000;
    logic [23:0] shifted_out[SHIFTS];
    bit [23:0] shifted_in[SHIFTS];
@@ -52,7 +57,7 @@
  
    bit [543:0] nd_history[2];
    int nd_valid = 0;
-@@ -433,6 +457,7 @@
+@@ -433,6 +458,7 @@
      end
      track_core_reset();
      for (int p = 0; p < PORTS; p++) begin
@@ -60,7 +65,7 @@
        request_step(p);
        response_step(p);
      end
-@@ -534,6 +559,7 @@
+@@ -534,6 +560,7 @@
        message = model.accept(p, offer_ray[p], offer[p].va, offer[p].ctx);
        if (message != "") fail(message);
        if (offer[p].rule != RULE_ANY) latency_rule[model.key(p, offer_ray[p])] = offer[p].rule;
@@ -68,7 +73,7 @@
        offer_active[p] = 0;
      end
    endfunction
-@@ -602,6 +628,78 @@
+@@ -602,6 +629,78 @@
      latency_rule.delete(k);
    endfunction
  
@@ -147,7 +152,15 @@
    function automatic bit [1:0] choose_response(bit [39:0] address);
      int roll;
      if (forced_response.exists(address[39:3])) return forced_response[address[39:3]];
-@@ -685,6 +783,7 @@
+@@ -644,6 +743,7 @@
+       read_cycles[axi_araddr].push_back(cycle + 1);
+       read.due = cycle + 1 + longint'($urandom_range(read_latency_max, read_latency_min));
+       if (watch_hold && axi_araddr == watch_address) read.due = longint'(1) << 62;
++      if (hold_reads) read.due = longint'(1) << 62;
+       reads.push_back(read);
+       if (reads.size() + int'(beat_active) > reads_peak) reads_peak = reads.size() + int'(beat_active);
+       if (reads_peak > 8) fail($sformatf("%0d descriptor reads outstanding", reads_peak));
+@@ -685,11 +785,33 @@
      axi_rvalid = beat_active;
      if (beat_active && axi_rready === 1'b1) begin
        id_busy[beat.id] = 0;
@@ -155,7 +168,33 @@
        if (beat_response[1]) model.bus_error(beat.address);
        beat_active = 0;
      end
-@@ -1737,6 +1836,172 @@
+   endfunction
+ 
++  // reads held back by hold_reads, and their release by ID, every one for -1
++  function automatic int held_reads();
++    int count;
++    count = 0;
++    foreach (reads[i]) count += int'(reads[i].due == longint'(1) << 62);
++    return count;
++  endfunction
++
++  function automatic bit read_held(int id);
++    foreach (reads[i]) begin
++      if (reads[i].due == longint'(1) << 62 && reads[i].id == 3'(id)) return 1;
++    end
++    return 0;
++  endfunction
++
++  function automatic void release_held(int id);
++    foreach (reads[i]) begin
++      if (reads[i].due == longint'(1) << 62 && (id < 0 || reads[i].id == 3'(id))) reads[i].due = cycle + 1;
++    end
++  endfunction
++
+   function automatic void release_watch();
+     foreach (reads[i]) begin
+       if (reads[i].address == watch_address && reads[i].due > cycle + 1) reads[i].due = cycle + 1;
+@@ -1737,6 +1859,172 @@
        end
        drain(1000);
      end
@@ -328,7 +367,7 @@
    endtask
  
    // port p uses bank p only: VPN[1:0] = p, one page a set
-@@ -1829,7 +2094,8 @@
+@@ -1829,7 +2117,8 @@
      drain(5000);
    endtask
  
@@ -338,7 +377,7 @@
    task automatic test_shift();
      page_t hot[PORTS];
      page_t fresh[16];
-@@ -1854,8 +2120,11 @@
+@@ -1854,8 +2143,11 @@
      for (int n = 0; n < SHIFTS; n++) begin
        @(negedge scan_clk);
        shifted_out[n] = scan_out;
@@ -350,7 +389,7 @@
      end
      @(posedge scan_clk);
      scan_run = 0;
-@@ -1880,19 +2149,90 @@
+@@ -1880,19 +2172,90 @@
      drain(3000);
    endtask
  
@@ -452,7 +491,7 @@
    endfunction
  
    task automatic test_faults();
-@@ -2490,6 +2830,115 @@
+@@ -2490,6 +2853,115 @@
      drain(10000);
      wait_cycles(100);
      check_fault_status(0);
@@ -568,7 +607,7 @@
    endtask
  
    // every port holds the same fourteen pages; the hits go first, so that no miss stands in their way
-@@ -3085,6 +3534,280 @@
+@@ -3085,6 +3557,375 @@
      drain(30000);
      answer_limit = 0;
      misaligned_percent = 0;
@@ -600,8 +639,22 @@
 +      round = 0;
 +      for (int kind = 0; kind < 4; kind++) begin
 +        for (int offset = LATE_FIRST; offset <= LATE_LAST; offset++) begin
-+          late_miss(round, offset, kind % 2 == 1, kind >= 2);
++          late_miss(round, offset, kind % 2 == 1, kind >= 2, -1);
 +          round++;
++        end
++      end
++    end
++
++    phase("the late miss with a companion, its page walked on each walker while the seven others hold a walk");
++    begin
++      int round;
++      round = LATE_ROUNDS;
++      for (int walker = 0; walker < 8; walker++) begin
++        for (int faulting = 0; faulting < 2; faulting++) begin
++          for (int offset = LATE_WALKER_FIRST; offset <= LATE_WALKER_LAST; offset++) begin
++            late_miss(round, offset, faulting == 1, 1, walker);
++            round++;
++          end
 +        end
 +      end
 +    end
@@ -737,6 +790,11 @@
 +  localparam int LATE_FIRST = -9;
 +  localparam int LATE_LAST = 6;
 +  localparam int LATE_READ_LATENCY = 24;
++  localparam int LATE_ROUNDS = 64;
++
++  // the offsets of the rounds on each walker, around the last edge at which the late miss joins
++  localparam int LATE_WALKER_FIRST = -4;
++  localparam int LATE_WALKER_LAST = 1;
 +
 +  // a request offered now is accepted at the given edge when its port is ready
 +  task automatic offer_at(int p, page_t page, longint target, output bit [15:0] ray);
@@ -755,9 +813,18 @@
 +  // accepted the given number of edges after that descriptor's data handshake, which the fixed read latency places.
 +  // With a companion, port 2 offers a miss of another page in another bank one edge earlier, so that the walkers take
 +  // another miss between the end of the walk and the late miss.
-+  task automatic late_miss(int round, int offset, bit faulting, bit companion);
++  // Given a walker, port 3 first sends eight misses of pages in banks 1 to 3 whose first reads are held back, so
++  // that every walker holds a walk, and the read of that walker alone is then returned. Its walk ends and the page's
++  // walk takes that walker, the only idle one, whatever order the walkers are picked in. The companion is then a
++  // miss of one of the held pages, which joins that page's walk, since no walker is left to start another.
++  task automatic late_miss(int round, int offset, bit faulting, bit companion, int walker);
 +    page_t page;
 +    page_t other;
++    page_t blockers[8];
++    bit [15:0] blocker_rays[8];
++    int first_id;
++    int first_held;
++    longint companion_accepted;
 +    walk_t path;
 +    bit [39:0] leaf;
 +    bit [15:0] late_ray;
@@ -773,15 +840,67 @@
 +    int expected_records;
 +    string outcome;
 +    string where;
-+    page = map_page(1, va_of(9'h180 + round, 1, 1, 4), PAGE_4K);
-+    other = map_page(1, va_of(21, 0, 0, 4 * round + 1), PAGE_4K);
++    if (walker < 0) begin
++      page = map_page(1, va_of(9'h180 + round, 1, 1, 4), PAGE_4K);
++      other = map_page(1, va_of(21, 0, 0, 4 * round + 1), PAGE_4K);
++    end else begin
++      page = map_page(1, va_of(9'h1C0, round - LATE_ROUNDS + 1, 1, 4), PAGE_4K);
++      for (int j = 0; j < 8; j++) blockers[j] = map_page(1, va_of(9'h1C8, j, 1, 4 * (round - LATE_ROUNDS) + 1 + j % 3), PAGE_4K);
++    end
 +    if (faulting) break_page(page, 3, CAUSE_NOT_PRESENT, 0);
 +    path = model.tables.walk(1, page.va[47:12]);
 +    leaf = path.path[3];
-+    where = $sformatf("round %0d, %0s page%0s", round, faulting ? "non-resident" : "resident", companion ? " with a companion miss" : "");
++    where = $sformatf("round %0d, %0s%0s page%0s", round, walker < 0 ? "" : $sformatf("walker %0d, ", walker),
++                      faulting ? "non-resident" : "resident", companion ? " with a companion miss" : "");
 +    fault_queue.delete();
++
++    // every walker busy, then the given one freed
++    if (walker >= 0) begin
++      int companion_index;
++      hold_reads = 1;
++      for (int j = 0; j < 8; j++) begin
++        blocker_rays[j] = next_ray[3] + 16'(request_queue[3].size());
++        send_page(3, blockers[j]);
++      end
++      for (int i = 0; i < 1000 && held_reads() < 8; i++) @(posedge clk);
++      hold_reads = 0;
++      if (held_reads() != 8 || !read_held(walker)) begin
++        fail($sformatf("%0s: %0d of the eight blocking walks hold a read, expected all eight", where, held_reads()));
++        release_held(-1);
++        drain(3000);
++        return;
++      end
++      release_held(walker);
++      for (int i = 0; i < 1000 && (model.pending() > 7 || reads.size() > 7 || beat_active); i++) @(posedge clk);
++      wait_cycles(8);
++      if (model.pending() != 7 || held_reads() != 7 || reads.size() != 7 || beat_active) begin
++        fail($sformatf("%0s: after the read of walker %0d returned, %0d requests pending and %0d reads held, expected 7 and 7", where,
++                       walker, model.pending(), held_reads()));
++        release_held(-1);
++        drain(3000);
++        return;
++      end
++      companion_index = -1;
++      for (int j = 7; j >= 0; j--) begin
++        if (model.accepted_at(3, blocker_rays[j]) >= 0) companion_index = j;
++      end
++      other = blockers[companion_index];
++    end
 +    start = cycle;
 +    send_page(0, page);
++
++    // the page's walk on the free walker, the others still holding their reads
++    if (walker >= 0) begin
++      for (int i = 0; i < 1000 && reads_from(path.path[0], start) == 0; i++) @(posedge clk);
++      first_id = -1;
++      foreach (reads[i]) begin
++        if (reads[i].address == path.path[0] && reads[i].due != longint'(1) << 62) first_id = int'(reads[i].id);
++      end
++      first_held = held_reads();
++      if (first_id != walker || first_held != 7)
++        fail($sformatf("%0s: the walk's first read has ID %0d with %0d held reads outstanding, expected ID %0d with 7", where, first_id,
++                       first_held, walker));
++    end
 +
 +    // the late miss, placed from the leaf's address handshake
 +    for (int i = 0; i < 1000 && reads_from(leaf, start) == 0; i++) @(posedge clk);
@@ -793,9 +912,24 @@
 +    if (companion) offer_at(2, other, address_edge + LATE_READ_LATENCY + offset - 1, other_ray);
 +    offer_at(1, page, address_edge + LATE_READ_LATENCY + offset, late_ray);
 +    accepted = -1;
++    companion_accepted = -1;
 +    for (int i = 0; i < 100 && accepted < 0; i++) begin
 +      @(posedge clk);
 +      accepted = model.accepted_at(1, late_ray);
++      if (companion && companion_accepted < 0) companion_accepted = model.accepted_at(2, other_ray);
++    end
++    if (companion && accepted >= 0 && companion_accepted != accepted - 1)
++      fail($sformatf("%0s: the companion miss was accepted at edge %0d, one edge before the late miss at %0d expected", where,
++                     companion_accepted, accepted));
++
++    // the blocking walks go on once the page's walks are over
++    if (walker >= 0) begin
++      for (int i = 0; i < 3000 && (model.pending() > 8 + (faulting ? 2 : 0) || offer_active[1] || offer_active[2] || reads.size() > 7 || beat_active);
++           i++)
++        @(posedge clk);
++      wait_cycles(4 * LATE_READ_LATENCY);
++      if (held_reads() != 7) fail($sformatf("%0s: %0d reads held before their release, expected 7", where, held_reads()));
++      release_held(-1);
 +    end
 +
 +    // settle: every walk has ended, and a faulting page has both its requests parked
@@ -849,7 +983,7 @@
    endtask
  
    task automatic test_random();
-@@ -3476,10 +4199,13 @@
+@@ -3476,10 +4317,13 @@
    // test dispatcher
    //   utlb_hit_rate     four micro-TLB hits a cycle, FIGURE utlb_hit_rate
    //   mtlb_hit_rate     four main-TLB hits a cycle on four banks, FIGURE mtlb_hit_rate
