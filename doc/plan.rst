@@ -744,7 +744,7 @@ limit is 3% (18.9 mV).
      - 0.288 um every 5.4 um
    * - M7
      - vertical
-     - 0.816 um every 5.4 um
+     - 0.544 um every 2.7 um (the deck allows M7 no wider than 0.64 um)
    * - M8, M9
      - horizontal, vertical
      - 2.0 um every 6.25 um (the deck's widest M8 and M9 wire)
@@ -783,7 +783,7 @@ worst alignment of the chip's array, in the south strip. The replay queue's
 register file, the largest load near the south edge, lies about 35 um south of
 the nearest bump row (the row's centre at y 49.9 um, the macro's near y 15 um).
 The rails and every strap level share the drop on that run, so M5 straps every
-2.7 um shorten the run along each rail and wider M7 straps carry the current
+2.7 um shorten the run along each rail and M7 straps every 2.7 um carry the current
 south (run bump_alignment).
 The sign-off's figures on the release 1.2 layout stand in the README.
 

@@ -66,14 +66,15 @@ set south_pin_pitch 0.4
 # workload draws about 60 mW (95 mA at the slow corner's 0.63 V) from a 231 x 116 um block, and the
 # drop at its own power must stay within 2.4%, 15 mV. The chip's bumps leave a strip of about 50 um
 # without a bump of one net, so current runs far in the lower layers. M5 straps every 2.7 um keep the
-# run along each rail short, M6 every 5.4 um keeps each macro's M5 straps short, and M7 is wide, since
-# the signals use under a quarter of its tracks. M8 and M9 carry no signals: straps at the deck's
+# run along each rail short, M6 every 5.4 um keeps each macro's M5 straps short, and M7 straps every
+# 2.7 um carry the current south, since the signals use under a quarter of M7's tracks; the deck allows
+# M7 no wider than 0.64 um. M8 and M9 carry no signals: straps at the deck's
 # largest width (2 um) every 6.25 um cover 64% of each layer, and every bump footprint holds two or
 # three straps of its own net.
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.312 pitch 2.7 offset 1.35}
 set strap_m6 {width 0.288 spacing 0.384 pitch 5.4 offset 2.7}
-set strap_m7 {width 0.816 spacing 0.544 pitch 5.4 offset 2.7}
+set strap_m7 {width 0.544 spacing 0.544 pitch 2.7 offset 1.35}
 set strap_m8 {width 2.0 spacing 1.125 pitch 6.25 offset 2.0}
 set strap_m9 {width 2.0 spacing 1.125 pitch 6.25 offset 2.0}
 set macro_strap_m5 {width 0.12 spacing 0.312 pitch 2.16 offset 0.54}

@@ -120,13 +120,17 @@ of the M5 straps. Two grid changes were tried on placed layouts of release 1.0
      - 4.82
      - 5.31
 
-The grid of release 1.2 takes both: M5 straps every 2.7 um and M7 straps
-0.816 um wide every 5.4 um. The other layers are unchanged.
+The grid of release 1.2 first took both: M5 straps every 2.7 um and M7 straps
+0.816 um wide every 5.4 um. The sign-off's DRC then found those M7 straps
+wider than the deck's 0.64 um (rule M7.W.2, run signoff_release_1_2), which
+the router's checks do not judge on supply straps, so M7 now has straps of
+0.544 um every 2.7 um, a third more metal than the 0.816 um straps. The other
+layers are unchanged.
 
 Release 1.2
 -----------
 
-The release 1.2 die is 241.38 x 120.69 um, so the worst alignment moved. The
+The first release 1.2 layout had a die of 241.38 x 120.69 um (``runs/layout_1_2.rst``), so the worst alignment moved. The
 same search on its routed layout (``make bump-alignment``, the three grids of
 offsets above and x at 41.5 to 49.9 um with y at 49.9 um) ranked x 41.5 um,
 y 49.9 um with VSS on the lower-left site first (9.87 mV on VDD), ahead of the

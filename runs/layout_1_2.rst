@@ -96,15 +96,31 @@ Result
    * - Router violations
      - 0
 
-The pins keep their sides and layers. Adjacent pins on M5 and M7 traded
-places in 24 pairs on the north edge and 23 on the south, and pins moved by
-up to 0.64 um, because the M5 straps every 2.7 um move the free tracks.
+The pins keep their sides and layers. Against release 1.0, 22 pins on the
+north edge and 12 on the south stand in another order among their neighbours
+on M5 and M7, and 379 pins moved by up to 0.51 um, because the M5 and M7 straps
+every 2.7 um move the free tracks (figures of the layout with M7 straps every
+2.7 um, below).
+
+M7 straps
+---------
+
+The whole sign-off of this layout (run signoff_release_1_2) found its M7 power
+straps of 0.816 um wider than the deck's 0.64 um (rule M7.W.2, 84 markers).
+M7 now has straps of 0.544 um every 2.7 um, a third more metal than before
+(run route_1_2b): placed setup −11.1 ps, +13.8 ps after repair at global
+route, a clean detailed route, 1,387 cells added or resized and 2,764 nets
+routed again by the ECO stage, and setup +18.0 ps at SS and hold +12.0 ps at FF
+by the router's extraction. Its own checks (run checks_1_2b) pass: skew
+38.3 ps at SS and 27.8 ps at FF, stagger steps 244.4, 250.6 and 256.5 ps at SS
+and 255.9, 263.6 and 262.1 ps at FF, 24 chains of 681 to 708 flops (ratio
+1.040), groups 24.72 to 25.66%, model check 0 failed, four-state check pass.
 
 Own checks
 ----------
 
 ``make clock-checks final-check views-check model-check sim-x`` on route_1_2
-(run checks_1_2) passed every item:
+(run checks_1_2, M7 straps of 0.816 um) passed every item:
 
 .. code-block:: text
 
