@@ -9,26 +9,100 @@ port to L2, fault record, AHB-Lite slave, clocks, resets and scan pins are on
 the south edge. Port behaviour is specified in *Sandpiper-TLB interface*, and
 the internal organization, floorplan and clocking in *Sandpiper-TLB plan*.
 
-Release 1.1 is the release 1.0 layout (run route_eco) with a functional ECO
-that adds the context abort, ABORT_CTX (see Context abort). Its ports, pins,
-pin order, outline, clock tree and placement are those of release 1.0, and so
-are its LEF, pin order and scan group map. Its netlist, GDS, SPEF and Liberty
-models are new. The figures below are those of release 1.1, from its sign-off
-run signoff_record_1_1 (``make signoff``, which runs ``make clock-checks``,
-``make final-check`` and ``make model-check`` on the ECO database) and its
-release run signoff_release_1_1, unless a table names another run.
+Release 1.2 is the current release. It is a layout of its own (run route_1_2b)
+of the RTL of release 1.1, which has the context abort (see Context abort),
+with the port rules below. Its synthesized netlist has 56,007 cells, 16,542 of
+them registers. It keeps the outline of releases 1.0 and 1.1, which was frozen
+at RTL freeze as a limit of the sign-off configuration, and its netlist fills
+56.96% of the core at the floorplan. The specification's 52% starting
+utilization was judged at RTL freeze (52.25%). Its clock trees, scan chains,
+power grid and every view differ from those of releases 1.0 and 1.1, and some
+of its pins moved (see Pins). The figures below are those of release 1.2, from
+run checks_1_2b (``make sim-x``, ``make clock-checks``, ``make final-check``,
+``make views-check`` and ``make model-check`` on the release 1.2 layout, all
+passing) and the sign-off's layout checks of run signoff_checks_1_2b, unless a
+table names another run. Release 1.2 has not had a whole sign-off of this
+layout (see the README).
+
+Port rules of release 1.2
+-------------------------
+
+Release 1.2 has the ports, pin names and registers of release 1.1. Three rules
+differ from release 1.1 (*Sandpiper-TLB interface*, sections "Latency and
+rate", "Main TLB and micro-TLBs" and "Reads to L2 (AXI4)"):
+
+* A micro-TLB hit never waits for a miss of its port. A port holds at most six
+  accepted requests whose response has not been loaded into the output
+  register and which have not passed to the main TLB, and ``tpN_req_ready`` is
+  0 after an edge that leaves six such requests in the port. A port therefore
+  takes one request a cycle while its requests hit the micro-TLB,
+  ``tpN_rsp_ready`` is 1, at most four of its misses wait to pass to the main
+  TLB and no result of its misses waits for the output register.
+* A walker holds eight requests. A miss that would join the walk of its page
+  while that walker has no room waits, and holds up the misses behind it, until
+  the walker has room, and then joins. After a walk has read its last
+  descriptor it takes only misses of its page that were then in the walkers'
+  queue, and a miss that enters the queue later walks again.
+* A walk that ends with BUS_ERROR fills nothing and parks nothing, and a walk
+  writes its table descriptors into the walk cache only after its last read, so
+  a walk that ends with BUS_ERROR leaves none of its descriptors cached.
+
+.. list-table:: Figures that differ between releases, runs signoff_release_1_0, signoff_release_1_1, checks_1_2b and signoff_checks_1_2b
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+   * - Scan registers
+     - 14,200
+     - 14,200
+     - 16,542
+   * - Setup slack, worst of both modes at SS
+     - +27.1 ps
+     - +26.9 ps
+     - +29.1 ps
+   * - Hold slack, worst of both modes at FF
+     - +8.2 ps
+     - +8.2 ps
+     - +6.6 ps
+   * - Power, functional workload at SS
+     - 61.5 mW
+     - 61.5 mW
+     - 62.75 mW
+   * - Power, shift workload
+     - 22.8 mW
+     - 22.8 mW
+     - 24.49 mW
+   * - Static drop from the chip's bump array at its worst alignment
+     - 2.46% on VDD in the functional workload, over the block's 2.4% (run
+       bump_alignment)
+     - not analysed, with the grid of release 1.0
+     - 2.16% in the functional workload, 0.67% in the shift workload
+   * - Power grid
+     - M5 straps every 5.4 um, M7 straps 0.544 um wide every 5.4 um
+     - as release 1.0
+     - M5 straps every 2.7 um, M7 straps 0.544 um wide every 2.7 um
+   * - Views
+     - ``views/``
+     - Liberty and SDC in ``views/abort_ctx/``, the others as release 1.0
+     - ``views/release_1_2/``
+
+The drop figures that releases 1.0 and 1.1 were signed off with (1.39% on VDD
+and 1.21% on VSS in the functional workload) come from a lattice of each rail
+centred on the block, not from the chip's array (see Power).
 
 Context abort
 -------------
 
-Release 1.1 adds CMD operation 6, ABORT_CTX. Writing CMD with operation 6 and
-the context in bits 11:8 answers every request of that context that is parked
-in the replay queue when the queue scan reads its slot, each with status
-ABORTED on its own port, and leaves the requests of other contexts parked.
-CMD_VPN is not read. The command takes one scan of the 64 slots, as ABORT does,
-and BUSY, the ERROR refusal, CORE_RESET and CMD_LOST behave as for every other
-command. In release 1.0 operation 6 is accepted and does nothing, as 0 and 7
-still do.
+Releases 1.1 and 1.2 have CMD operation 6, ABORT_CTX. Writing CMD with
+operation 6 and the context in bits 11:8 answers every request of that context
+that is parked in the replay queue when the queue scan reads its slot, each
+with status ABORTED on its own port, and leaves the requests of other contexts
+parked. CMD_VPN is not read. The command takes one scan of the 64 slots, as
+ABORT does, and BUSY, the ERROR refusal, CORE_RESET and CMD_LOST behave as for
+every other command. In release 1.0 operation 6 is accepted and does nothing,
+as 0 and 7 still do.
 
 The driver tears a context down in this order (*Sandpiper-TLB interface*,
 section "Context teardown"):
@@ -45,52 +119,14 @@ INV_CTX goes last because a miss of the context that waits for a walker or a
 slot is not waited for by an invalidation and can fill the TLBs after an early
 one.
 
-Nothing else at the ports changes. The figures of release 1.1 (run
-signoff_release_1_1, equal to those of signoff_record_1_1) against those of
-release 1.0 (run signoff_release_1_0):
-
-.. list-table:: Figures changed by release 1.1
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.0
-     - Release 1.1
-   * - Setup slack, worst of both modes at SS
-     - +27.1 ps
-     - +26.9 ps
-   * - Hold slack, worst of both modes at FF
-     - +8.2 ps
-     - +8.2 ps
-   * - Power, functional workload at SS
-     - 61.5 mW
-     - 61.5 mW
-   * - Static drop, functional, VDD and VSS
-     - 1.39%, 1.21%
-     - 1.39%, 1.21%
-   * - Power, shift workload
-     - 22.8 mW
-     - 22.8 mW
-   * - Static drop, shift, VDD and VSS
-     - 0.38%, 0.33%
-     - 0.38%, 0.33%
-   * - Placed cells (the sign-off's count)
-     - 65,227
-     - 65,239 (24 added, 12 removed)
-   * - Liberty models
-     - ``views/``
-     - ``views/abort_ctx/``: compared entry by entry with 1.0's, the tables of
-       ``func`` at SS and ``shift`` at SS and FF move by at most 1.6 ps (at
-       ``flt_data[19]``); ``func`` at FF groups its table templates
-       differently and was compared by the model check only, which passes
-       with the same tolerances (run model_check_1_1)
-
 Views
 -----
 
 ``make views`` builds every view from the final routed database into
-``build/eco/abort_ctx/views`` (release 1.1; ``build/views`` with
-``RELEASE=1.0``). Each timing view is written in a session with one corner
-loaded, because with two the fast view takes the slow clock arrivals.
+``build/eco/release_1_2/views`` (``build/views`` with ``RELEASE=1.0``). Every
+``make`` target refers to release 1.2 unless ``RELEASE=1.0`` is given. Each
+timing view is written in a session with one corner loaded, because with two
+the fast view takes the slow clock arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -102,8 +138,9 @@ loaded, because with two the fast view takes the slow clock arrivals.
      - ``sandpiper_tlb.gds``
      - full layout with the standard cells merged. The eleven SRAM macros are
        placed as empty cells of their own names. The library and cell records
-       carry the release commit's date (2026-12-26 03:47:59 for 1.0, 10:22:44
-       for 1.1), not the time of writing, so a rebuild gives the same bytes.
+       carry a date fixed for each release (2026-12-26 03:47:59 for 1.0,
+       2026-12-27 12:00:00 for 1.2), not the time of writing, so a rebuild
+       gives the same bytes.
    * - LEF
      - ``sandpiper_tlb.lef``
      - outline, signal pins with their layers, obstructions over the whole
@@ -136,11 +173,13 @@ loaded, because with two the fast view takes the slow clock arrivals.
 port of the netlist, marks the clock ports as clocks and gives a faster
 clock-to-output at FF than at SS.
 
-The text views are also committed, and the sign-off's rebuilt check fails when
-a build gives other figures: release 1.1's Liberty and SDC in
-``views/abort_ctx/``, and the LEF, pin order and scan group map of both
-releases, and release 1.0's Liberty and SDC, in ``views/``. GDS, SPEF and the
-netlist are build products only.
+The text views (Liberty, SDC, LEF, pin order and scan group map) are also
+committed, and the sign-off's rebuilt check fails when a build gives other
+figures: release 1.2's in ``views/release_1_2/`` and release 1.0's in
+``views/``. ``make views-release`` copies them there from the build. Release
+1.1's Liberty and SDC are in ``views/abort_ctx/``, and its LEF, pin order and
+scan group map are release 1.0's. GDS, SPEF and the netlist are build products
+only.
 ``make model-check`` times every port from each Liberty model and from the
 netlist with its SPEF, and fails on a difference over 5 ps or 1% of the delay
 (see Liberty model).
@@ -155,7 +194,13 @@ the layer and centre of every pin, is the pin-order view. Neighbouring pins on
 the north and south edges mostly alternate between M5 and M7, so the pitch on
 each layer is about twice the mean pitch below.
 
-.. list-table:: Pins of run route_eco, in pin order
+Every pin has its edge and layer of release 1.0. Against release 1.0, 22 pins
+on the north edge and 12 on the south stand in another order among their
+neighbours on M5 and M7, because the M5 and M7 straps every 2.7 um leave other
+tracks free. No pin lies more than 0.51 um from its place in release 1.0, and
+the east and west pins have not moved.
+
+.. list-table:: Pins of run checks_1_2b, in pin order
    :header-rows: 1
 
    * - Edge
@@ -168,19 +213,19 @@ each layer is about twice the mean pitch below.
      - traversal port 0 (``tp0_*``)
      - 124
      - M5, M7
-     - x 4.092 to 53.840
+     - x 4.188 to 53.392
      - 0.40
    * - North
      - traversal port 1 (``tp1_*``)
      - 124
      - M5, M7
-     - x 61.884 to 111.376
+     - x 62.124 to 111.120
      - 0.40
    * - North
      - traversal port 2 (``tp2_*``)
      - 124
      - M5, M7
-     - x 119.772 to 169.168
+     - x 119.676 to 169.168
      - 0.40
    * - North
      - traversal port 3 (``tp3_*``)
@@ -210,13 +255,13 @@ each layer is about twice the mean pitch below.
      - fault record (``flt_*``)
      - 66
      - M5, M7
-     - x 121.740 to 147.728
+     - x 121.788 to 147.728
      - 0.40
    * - South
      - AHB-Lite (``ahb_*``)
      - 86
      - M5, M7
-     - x 148.140 to 182.352
+     - x 148.092 to 182.160
      - 0.40
    * - South
      - scan (``scan_clk``, ``scan_en``, ``scan_trim``, ``scan_in``,
@@ -373,7 +418,7 @@ they can be tighter than the SDC there. The table gives the models' worst input
 setup and hold and their latest and earliest clock-to-output for each
 interface, mode and corner.
 
-.. list-table:: Liberty model figures against the netlist, in ps, release 1.0's models, run model_check_o2o (``make model-check``); release 1.1's passed with the same worst figure in each class (run model_check_1_1)
+.. list-table:: Liberty model figures against the netlist, in ps, run checks_1_2b (``make model-check``, ``scripts/model_figures.py``)
    :header-rows: 1
 
    * - Interface
@@ -386,183 +431,183 @@ interface, mode and corner.
    * - Traversal ports
      - func
      - SS
-     - 157.1 (157.1)
-     - 241.3 (241.3)
-     - 694.7 (694.3)
-     - 421.9 (421.9)
+     - 153.7 (153.7)
+     - 256.8 (256.8)
+     - 686.0 (685.7)
+     - 434.3 (434.3)
    * - Node-data bus
      - func
      - SS
-     - -29.0 (-29.0)
-     - 223.0 (223.0)
-     - 686.6 (686.2)
-     - 407.5 (407.5)
+     - -73.1 (-73.1)
+     - 260.8 (260.8)
+     - 743.0 (742.6)
+     - 419.1 (419.1)
    * - AXI4 read
      - func
      - SS
-     - 29.3 (29.3)
-     - 252.6 (252.6)
-     - 586.5 (585.9)
-     - 444.1 (444.3)
+     - 13.5 (13.5)
+     - 282.2 (282.2)
+     - 641.4 (640.8)
+     - 455.3 (455.6)
    * - Fault record
      - func
      - SS
-     - -57.6 (-57.6)
-     - 228.5 (228.5)
-     - 653.4 (652.8)
-     - 436.4 (436.6)
+     - -53.1 (-53.1)
+     - 225.9 (225.8)
+     - 638.4 (637.9)
+     - 465.2 (465.4)
    * - AHB-Lite
      - func
      - SS
-     - 234.3 (234.3)
-     - 133.9 (133.9)
-     - 418.3 (418.1)
-     - 313.0 (313.1)
+     - 248.4 (248.4)
+     - 105.4 (105.4)
+     - 418.0 (417.7)
+     - 310.9 (310.9)
    * - Scan
      - func
      - SS
      - none
      - none
-     - 615.3 (614.9)
-     - 308.8 (309.0)
+     - 931.9 (930.8)
+     - 457.7 (457.7)
    * - Traversal ports
      - func
      - FF
-     - 67.4 (67.4)
-     - 164.8 (164.8)
-     - 379.8 (379.3)
+     - 73.3 (73.3)
+     - 173.9 (174.0)
+     - 373.0 (372.6)
+     - 249.4 (249.5)
+   * - Node-data bus
+     - func
+     - FF
+     - -67.5 (-67.5)
+     - 178.4 (178.5)
+     - 412.7 (412.2)
      - 246.5 (246.6)
-   * - Node-data bus
-     - func
-     - FF
-     - -49.0 (-49.0)
-     - 163.1 (163.1)
-     - 393.1 (392.6)
-     - 241.9 (242.0)
    * - AXI4 read
      - func
      - FF
-     - -1.3 (-1.3)
-     - 172.9 (172.9)
-     - 321.9 (321.4)
-     - 254.2 (254.3)
+     - -7.5 (-7.5)
+     - 180.4 (180.5)
+     - 352.0 (351.7)
+     - 259.2 (259.3)
    * - Fault record
      - func
      - FF
-     - -56.7 (-56.7)
+     - -58.5 (-58.5)
      - 159.8 (159.8)
-     - 366.2 (365.9)
-     - 251.9 (252.0)
+     - 359.3 (358.8)
+     - 259.7 (259.9)
    * - AHB-Lite
      - func
      - FF
-     - 131.2 (131.1)
-     - 89.0 (89.0)
-     - 216.6 (216.5)
-     - 169.0 (169.1)
+     - 149.7 (149.7)
+     - 70.8 (70.8)
+     - 213.1 (213.0)
+     - 168.0 (168.1)
    * - Scan
      - func
      - FF
      - none
      - none
-     - 344.2 (343.8)
-     - 165.8 (165.8)
+     - 496.1 (495.6)
+     - 260.6 (260.6)
    * - Traversal ports
      - shift
      - SS
-     - 305.2 (305.2)
-     - 968.7 (968.7)
-     - 1422.0 (1421.7)
-     - 405.4 (405.4)
+     - 306.3 (306.3)
+     - 987.2 (987.2)
+     - 1416.2 (1416.1)
+     - 466.1 (466.3)
    * - Node-data bus
      - shift
      - SS
-     - 123.6 (123.6)
-     - 673.0 (673.0)
-     - 1414.2 (1413.6)
-     - 567.5 (568.4)
+     - 101.9 (101.9)
+     - 991.2 (991.2)
+     - 1473.6 (1473.0)
+     - 597.2 (597.9)
    * - AXI4 read
      - shift
      - SS
-     - 205.8 (205.8)
-     - 445.4 (445.4)
-     - 1013.8 (1013.4)
-     - 595.9 (596.7)
+     - 188.6 (188.6)
+     - 978.1 (978.1)
+     - 1285.7 (1285.3)
+     - 403.0 (403.1)
    * - Fault record
      - shift
      - SS
-     - -90.7 (-90.7)
-     - 955.9 (955.9)
-     - 1380.3 (1380.2)
-     - 436.8 (437.2)
+     - 122.0 (122.0)
+     - 424.8 (424.8)
+     - 836.5 (836.5)
+     - 429.8 (430.1)
    * - AHB-Lite
      - shift
      - SS
-     - 230.9 (230.9)
-     - 224.6 (224.6)
-     - 508.9 (508.8)
-     - 391.4 (391.6)
+     - 201.5 (201.5)
+     - 245.9 (245.9)
+     - 558.5 (558.2)
+     - 432.5 (432.9)
    * - Scan
      - shift
      - SS
-     - 357.0 (357.0)
-     - 882.0 (882.0)
-     - 1327.4 (1327.4)
-     - 387.3 (387.4)
+     - 297.9 (297.9)
+     - 950.1 (950.1)
+     - 1358.7 (1358.7)
+     - 538.5 (538.6)
    * - Resets
      - shift
      - SS
-     - 27.4 (27.4)
-     - 521.0 (521.0)
+     - 4.1 (4.1)
+     - 515.7 (515.7)
      - none
      - none
    * - Traversal ports
      - shift
      - FF
-     - 220.1 (220.1)
-     - 938.3 (938.3)
-     - 1153.0 (1152.9)
-     - 223.9 (224.0)
+     - 209.1 (209.1)
+     - 951.3 (951.3)
+     - 1150.1 (1150.0)
+     - 256.8 (257.0)
    * - Node-data bus
      - shift
      - FF
-     - 100.1 (100.1)
-     - 661.4 (661.4)
-     - 1153.5 (1153.1)
-     - 430.0 (430.4)
+     - 90.0 (90.0)
+     - 955.8 (955.8)
+     - 1184.9 (1184.9)
+     - 444.0 (444.6)
    * - AXI4 read
      - shift
      - FF
-     - 158.1 (158.1)
-     - 391.8 (391.8)
-     - 813.6 (813.4)
-     - 440.9 (441.2)
+     - 143.4 (143.4)
+     - 948.7 (948.7)
+     - 1087.7 (1087.8)
+     - 225.7 (225.9)
    * - Fault record
      - shift
      - FF
-     - -123.4 (-123.4)
-     - 933.4 (933.4)
-     - 1126.2 (1126.2)
-     - 238.8 (238.8)
+     - 100.0 (100.0)
+     - 387.3 (387.3)
+     - 576.5 (576.5)
+     - 238.8 (239.0)
    * - AHB-Lite
      - shift
      - FF
-     - 171.4 (171.4)
-     - 128.9 (128.9)
-     - 256.6 (256.4)
-     - 203.8 (203.9)
+     - 167.7 (167.7)
+     - 135.9 (135.9)
+     - 278.2 (278.1)
+     - 225.0 (225.1)
    * - Scan
      - shift
      - FF
-     - 218.1 (218.1)
-     - 884.9 (884.9)
-     - 1117.3 (1117.3)
-     - 200.5 (200.6)
+     - 191.0 (191.0)
+     - 930.1 (930.1)
+     - 1131.8 (1131.8)
+     - 317.8 (317.9)
    * - Resets
      - shift
      - FF
-     - 74.0 (74.0)
-     - 438.2 (438.2)
+     - 66.5 (66.5)
+     - 430.3 (430.3)
      - none
      - none
 
@@ -574,12 +619,12 @@ once from the block's netlist with its extracted parasitics under the mode's
 constraints, with zero port delays and the SDC's loads (``make model-check``).
 
 The models' clock-to-output arcs are nominal, while their setup and hold arcs
-already hold the block's derates. The chip must therefore apply its global derate of 5% early and late
-to the block as to any cell, and not to the block's timing checks. With that
-derate the models agree with the netlist within 0.8 ps at every output in
-``func`` and 1.7 ps in ``shift``, within 0.12 ps at every input's setup and
-0.01 ps at every input's hold (run model_check_o2o), against the check's
-tolerance of 5 ps or 1% of the delay.
+already hold the block's derates. The chip must therefore apply its global
+derate of 5% early and late to the block as to any cell, and not to the block's
+timing checks. With that derate the models agree with the netlist within 1.3 ps
+at every output in ``func`` and 1.7 ps in ``shift``, within 0.08 ps at every
+input's setup and 0.01 ps at every input's hold (run checks_1_2b), against the
+check's tolerance of 5 ps or 1% of the delay.
 
 The router's model writer leaves out each path that passes an arc from one
 output of a cell to another: the full adder's arc from ``CON`` to ``SN``. With
@@ -589,30 +634,21 @@ and where an input's worst setup or hold slack changes, it raises that input's
 constraint tables by the change (``scripts/model_o2o.py``; the model carries a
 comment at the pin). In this layout one input changes, in both modes:
 
-.. list-table:: Model constraints raised for paths through output-to-output arcs, run model_check_o2o
+.. list-table:: Model constraints raised for paths through output-to-output arcs, run checks_1_2b
    :header-rows: 1
 
    * - Pin
      - Corner
      - Setup, rising input
      - Setup, falling input
-     - Hold
-   * - ``axi_arready``
+   * - ``tp1_req_valid``
      - SS
-     - none
-     - +3.52 ps
-     - none
-   * - ``axi_arready``
-     - FF
-     - +3.36 ps
-     - +5.85 ps
+     - +0.30 ps
      - none
 
-The whole table of the pin is raised by the change found at zero input and
-clock slew, the point that the model check compares. At FF in ``func``, a
-session of the netlist at input slews of 5 to 160 ps found the raised table
-within 0.03 ps of the netlist (run model_o2o_slew). The clock-slew axis and the
-SS tables were not compared at other slews.
+No input's hold changes. The whole table of the pin is raised by the change
+that the views session finds. The raised tables were compared with the netlist
+at other input slews on release 1.0's models only (run model_o2o_slew).
 
 ``rst_n``, ``hresetn`` and ``scan_in`` in ``func`` are bounded by a maximum
 delay that ignores clock latency (909 ps, 2,500 ps for ``hresetn``). A Liberty
@@ -620,6 +656,7 @@ setup arc cannot hold that bound, since the capture register's insertion delay
 is inside the arc, so the chip must apply the same ``set_max_delay
 -ignore_clock_latency`` from these pins to the block's pins. The model check
 lists these ports and does not compare their setup.
+
 Clocks
 ------
 
@@ -652,27 +689,27 @@ Cell and net delays are derated by 5% early and late in both modes. The block
 builds its own clock trees. In ``func`` the four group trees of ``clk`` are
 balanced to one insertion delay.
 
-.. list-table:: Clock insertion delay and skew, run route_eco (``make clock-checks``); release 1.1 within 0.3 ps of these (run clock_checks_1_1)
+.. list-table:: Clock insertion delay and skew, run checks_1_2b (``make clock-checks``)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - ``clk`` insertion delay, mean of each group tree
-     - 358.9 to 362.2 ps
-     - 219.6 to 222.2 ps
+     - 374.1 to 381.2 ps
+     - 223.5 to 230.4 ps
    * - ``clk`` insertion delay, earliest to latest clock pin
-     - 349.4 to 376.7 ps
-     - 212.7 to 234.2 ps
-   * - ``clk`` skew over its 13,569 register and SRAM clock pins (limit 45.5 ps)
-     - 27.4 ps
-     - 21.4 ps
+     - 361.9 to 400.1 ps
+     - 215.4 to 243.2 ps
+   * - ``clk`` skew over its 15,911 register and SRAM clock pins (limit 45.5 ps)
+     - 38.3 ps
+     - 27.8 ps
    * - ``hclk`` insertion delay, mean over its 642 register clock pins
-     - 223.7 ps
-     - 127.7 ps
+     - 202.3 ps
+     - 112.8 ps
    * - ``hclk`` insertion delay, earliest to latest clock pin
-     - 221.2 to 226.6 ps
-     - 125.3 to 130.5 ps
+     - 199.5 to 205.5 ps
+     - 109.9 to 115.8 ps
 
 The insertion delays are late arrivals after the edge at the clock pin, with
 the 5% derates.
@@ -713,7 +750,7 @@ Each step must be 250 ps within 10%. The steps are measured as the difference
 of the mean clock arrivals of adjacent groups, without the derates, since the
 stagger is a designed delay.
 
-.. list-table:: Stagger steps, run route_eco (``make clock-checks``); release 1.1 within 0.1 ps of these (run clock_checks_1_1)
+.. list-table:: Stagger steps, run checks_1_2b (``make clock-checks``)
    :header-rows: 1
 
    * - Step
@@ -721,16 +758,16 @@ stagger is a designed delay.
      - FF, ``scan_trim`` 3
      - Limit
    * - group 0 to group 1
-     - 240.8 ps
-     - 255.1 ps
+     - 244.4 ps
+     - 255.9 ps
      - 225 to 275 ps
    * - group 1 to group 2
-     - 258.3 ps
-     - 267.6 ps
+     - 250.6 ps
+     - 263.6 ps
      - 225 to 275 ps
    * - group 2 to group 3
-     - 251.8 ps
-     - 257.1 ps
+     - 256.5 ps
+     - 262.1 ps
      - 225 to 275 ps
 
 Resets
@@ -773,7 +810,7 @@ The block has 24 chains from ``scan_in[i]`` to ``scan_out[i]``, six in each
 shift-clock group. Fabric registers count in group 0. Clock gates open and the
 SRAM chip enables are held off while ``scan_en`` is 1.
 
-.. list-table:: Scan chains and groups, run route_eco (``make final-check``, ``make clock-checks``), the same in release 1.1
+.. list-table:: Scan chains and groups, run checks_1_2b (``make final-check``, ``make clock-checks``, the scan group map)
    :header-rows: 1
 
    * - Group
@@ -783,26 +820,26 @@ SRAM chip enables are held off while ``scan_en`` is 1.
      - Mean clock arrival after ``scan_clk``, SS and FF
    * - 0
      - 0 to 5
-     - 608, 608, 608, 608, 607, 607
-     - 3,646 (25.68%)
-     - 289.1 ps, 169.3 ps
+     - 708, 708, 707, 707, 707, 707
+     - 4,244 (25.66%)
+     - 308.5 ps, 178.5 ps
    * - 1
      - 6 to 11
-     - 588, 587, 587, 587, 587, 587
-     - 3,523 (24.81%)
-     - 529.9 ps, 424.4 ps
+     - 686, 686, 686, 685, 685, 685
+     - 4,113 (24.86%)
+     - 552.9 ps, 434.4 ps
    * - 2
      - 12 to 17
-     - 585, 585, 585, 585, 585, 584
-     - 3,509 (24.71%)
-     - 788.3 ps, 692.0 ps
+     - 683, 683, 683, 683, 682, 682
+     - 4,096 (24.76%)
+     - 803.6 ps, 698.0 ps
    * - 3
      - 18 to 23
-     - 587, 587, 587, 587, 587, 587
-     - 3,522 (24.80%)
-     - 1,040.1 ps, 949.0 ps
+     - 682, 682, 682, 681, 681, 681
+     - 4,089 (24.72%)
+     - 1,060.1 ps, 960.1 ps
 
-The chains hold 14,200 flops, 584 to 608 a chain (ratio 1.041). A chain of odd
+The chains hold 16,542 flops, 681 to 708 a chain (ratio 1.040). A chain of odd
 length delivers its data inverted (*Sandpiper-TLB interface*, section "Scan").
 
 The scan group map gives the chain order and group of every register and is
@@ -838,37 +875,69 @@ timing).
 Power
 -----
 
-VDD and VSS are fed from the chip's bump array over the block. The bumps of
-each rail are 50 um apart, the two rails offset by half a pitch in both
-directions, and the array is centred on the die, which puts 15 VDD and 8 VSS
-bumps over the block. Each bump is a 16 um square and feeds every M9 strap of
-its own net under it. The block's grid reaches M9 under the bumps, with 2 um M8
-and M9 straps of each net every 6.25 um. The LEF obstructs every layer over the
-whole block, so no signal of the chip is routed over it.
+VDD and VSS are fed from the chip's bump array, one array at 50 um pitch in
+both directions that carries VDD and VSS on alternate sites, so each site's
+four neighbours carry the other net. Each bump is a 16 um square and feeds every
+M9 strap of its own net under it. A site feeds the block only when its centre
+lies on the die. A site whose centre is off the die feeds nothing, even where
+its bump overlaps the die, which is the more pessimistic model. The block's
+grid reaches M9 under the bumps:
 
-The sign-off assumes these feed points on M9, in block coordinates:
+.. list-table:: Power grid
+   :header-rows: 1
 
-.. list-table:: Feed points of run signoff_record_1_1 (both workloads)
+   * - Layer
+     - Direction
+     - Straps of each net
+   * - M1, M2
+     - horizontal
+     - 0.018 um rails on every row boundary
+   * - M5
+     - vertical
+     - 0.12 um every 2.7 um; over each SRAM 0.12 um every 2.16 um
+   * - M6
+     - horizontal
+     - 0.288 um every 5.4 um
+   * - M7
+     - vertical
+     - 0.544 um every 2.7 um
+   * - M8, M9
+     - horizontal, vertical
+     - 2.0 um every 6.25 um
+
+The LEF obstructs every layer over the whole block, so no signal of the chip is
+routed over it.
+
+The sign-off places the array at the worst alignment to the die that run
+bump_alignment found. The router's estimate ranked the alignments, and the
+sign-off measured the two highest-ranked kinds on this layout; the larger drop
+came with the lower-left site at x 41.5 um and y 49.9 um from the die's lower-left
+corner, with VSS on that site. Two rows of four sites then fall on the die, four
+of each net, and no bump covers the south 41.9 um of the block. The figures below hold for a chip array of
+50 um pitch that alternates the nets from site to site. Another pitch or
+arrangement needs a new analysis. The sign-off feeds M9 at these points, in
+block coordinates:
+
+.. list-table:: Feed points of release 1.2 (both workloads)
    :header-rows: 1
 
    * - Net
-     - Bumps
+     - Sites, x and y (um)
      - M9 straps fed, x (um)
      - Feed rows, y (um), every 2 um
      - Feed points
    * - VDD
-     - 5 columns of 3
-     - 12.455 and 18.705, then every 50 um to 212.455 and 218.705
-     - 2.78 to 14.78, 50.78 to 64.78, 100.78 to 112.78
-     - 220
+     - 91.5 and 191.5 at 49.9, 41.5 and 141.5 at 99.9
+     - 37.455 and 43.705, 87.455 and 93.705, 137.455 and 143.705, 187.455 and
+       193.705
+     - 42.9 to 56.9, 92.9 to 106.9
+     - 64
    * - VSS
-     - 4 columns of 2
-     - 34.33, 40.58 and 46.83, then every 50 um to 184.33, 190.58 and 196.83
-     - 25.78 to 39.78, 75.78 to 89.78
-     - 192
-
-The drop figures hold only where the chip's bumps stand at these positions over
-the block.
+     - 41.5 and 141.5 at 49.9, 91.5 and 191.5 at 99.9
+     - 34.33, 40.58 and 46.83, 84.33, 90.58 and 96.83, 134.33, 140.58 and
+       146.83, 184.33, 190.58 and 196.83
+     - 42.9 to 56.9, 92.9 to 106.9
+     - 96
 
 The static drop is measured from the bump footprints on M9 at SS (0.63 V), so
 3% is 18.9 mV. The functional workload is judged at 1.25 times its power,
@@ -878,7 +947,7 @@ block's, so the chip's part of each rail's 3% is what the block leaves. Static
 drop scales with current, so the functional remainder is taken at 1.25 times
 the power.
 
-.. list-table:: Power and static drop at SS
+.. list-table:: Power and static drop at SS, at the worst alignment of the array
    :header-rows: 1
 
    * - Workload
@@ -888,22 +957,21 @@ the power.
      - Left to the chip of 3%, VDD and VSS
      - Run
    * - func
-     - 61.5 mW
-     - 1.39% (8.74 mV), 1.21% (7.64 mV)
+     - 62.75 mW
+     - 2.16% (13.60 mV), 1.86% (11.69 mV)
      - 2.4%
-     - 3% less 1.25 times the drop, 1.27% (8.0 mV) and 1.48% (9.4 mV)
-     - signoff_record_1_1
+     - 0.30%, 0.68%
+     - signoff_checks_1_2b
    * - shift
-     - 22.8 mW
-     - 0.38% (2.39 mV), 0.33% (2.08 mV)
+     - 24.49 mW
+     - 0.67% (4.23 mV), 0.58% (3.63 mV)
      - 3%
-     - 2.62% (16.5 mV) and 2.67% (16.8 mV)
-     - signoff_record_1_1
+     - 2.33%, 2.42%
+     - signoff_checks_1_2b
 
-In both workloads the worst point is the replay queue's register file, at x
-137.38 um, y 15.02 um. The functional workload has all four ports hitting every
-cycle, the walkers busy and the pass-through bus toggling at 50%. The shift
-workload shifts random data through every chain with every SRAM deselected.
+The functional workload has all four ports hitting every cycle, the walkers
+busy and the pass-through bus toggling at 50%. The shift workload shifts random
+data through every chain with every SRAM deselected.
 
 SRAM estimates
 --------------
@@ -915,7 +983,7 @@ specification's in both workloads, so the sign-off counts the Liberty's power
 and adds nothing. The power and drop figures above are therefore estimates that
 rest on it.
 
-.. list-table:: SRAM power, Liberty figures of run signoff_record_1_1 (both workloads)
+.. list-table:: SRAM power, the kit's Liberty at each workload's clock
    :header-rows: 1
 
    * - Macro
@@ -939,6 +1007,6 @@ rest on it.
      - 6.05 mW
      - 1.21 mW
 
-The eleven macros take 37.0 mW of the 61.5 mW of the functional workload (run
-signoff_record_1_1; 1.0's run signoff_func_final gave the same). The kit's timing views of the macros are typical only, so
+By these figures the eleven macros take 37.0 mW of the 62.75 mW of the
+functional workload. The kit's timing views of the macros are typical only, so
 their delays are derated by 10% early and late at every corner.

@@ -85,3 +85,11 @@ precheck_1_2,2026-12-27,ca98057,signoff,12.3,,9.4,,,,,"signoff --only slack,elec
 bench_m99,2026-12-27,2323931,bench,,,,,,,,collide phase of 64 late-miss rounds: release 1.2 passes all twelve runs; control mutant 99 (open_count decrement inverted) fails collide with 8 errors (companion rounds at offsets -3 to 0)
 scan_dead_1_2,2026-12-27,6dc4241,bench,,,,,,,,"make scan-dead-test on route_1_2: the shift run on a copy of the final netlist with scan_out[5] tied to 0 ends BENCH FAIL (cycle 440: scan_out[5] stays 0 through the shift; the map gives chain 5 701 registers)"
 seeds_1_2b,2026-12-27,6dc4241,bench,,,,,,,,"make seeds with the final release 1.2 bench: 720 runs match the known failures; all 360 runs of the 1.2 bench pass"
+ci_1_2b,2026-12-27,59641f1,ci,,,,,,,,"clean clone of 59641f1: .ci/run with an empty HOME passed in 942 s (3 targets at once) beside the whole sign-off signoff_release_1_2; mutants on release 1.2 pass with control survivors 97, 99 and 107 (99 on walker 7, which the late-miss phase did not reach)"
+bench_eco_1_2,2026-12-27,4aaa389,bench,,,,,,,,"make signoff-bench-eco with the late-miss rounds on every walker: lock design bench coverage mutants pass; lines 99.02% branches 97.47%; mutants 100% control 90% (survivors 97 and 107, release 1.0s 96 and 106); mutant 99 caught by test=collide"
+seeds_1_2c,2026-12-27,4aaa389,bench,,,,,,,,"make seeds with the release 1.2 bench of 4aaa389: 720 runs match the known failures; all 360 runs of the 1.2 bench pass"
+ci_1_2c,2026-12-27,4aaa389,ci,,,,,,,,"clean clone of 4aaa389: .ci/run with an empty HOME passed in 783 s (3 targets at once) beside the whole sign-off signoff_release_1_2"
+route_1_2b,2026-12-27,133e011,final,18.0,0.0,12.0,0,0,,,"route_1_2 with M7 straps 0.544 um every 2.7 um (the deck allows M7 no wider than 0.64 um): placed setup -11.1; repaired GR +13.8 ps; ECO 1387 cells, 2764 nets; extracted setup +18.0 SS hold +12.0 FF; no router violation; 72,488 placed cells, SLVT 3.06%"
+checks_1_2b,2026-12-27,133e011,checks,,,,,,,,own checks on route_1_2b: skew 38.3/27.8 ps; insertion SS 374.1-381.2 FF 223.5-230.4; hclk 202.3/112.8; stagger SS 244.4/250.6/256.5 FF 255.9/263.6/262.1; 24 chains 681-708 (1.040); groups 24.72-25.66%; model check 0 failed; view check 0 failed; four-state pass
+signoff_release_1_2,2026-12-27,6dc4241,signoff,12.3,,9.4,0,,26708.2,73203,"make signoff from a clean checkout of 6dc4241 (M7 straps 0.816 um): func workload killed by the kernel out of memory at 3 min (CI, seeds and a gate-level build beside it); shift SIGNOFF FAIL: 28 passed, drc failed (rule M7.W.2, 84 markers, M7 wider than 0.64 um); shift power 24.91 mW ir 0.732%; func rerun alone stopped after 21 checks passed"
+signoff_checks_1_2b,2026-12-27,133e011,signoff,29.1,,6.6,0,0,,72488,"signoff --only drc,lvs,routing,slack,electrical,power,ir (func) and power,ir (shift) on route_1_2b: all pass; drc 3/3 (M7.W.2 gone); setup +29.1 hold +6.6 ps; func 62.75 mW 2.16% VDD 1.86% VSS; shift 24.49 mW 0.67%/0.58%; the shift activity run passes the exact chain check with the new map (failed with the old map)"

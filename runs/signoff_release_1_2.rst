@@ -1,0 +1,149 @@
+Release 1.2 sign-off
+====================
+
+Run signoff_release_1_2: ``make signoff`` (with ``--record``) of the
+configuration ``signoff/sandpiper_tlb_release_1_2.toml`` in a clean checkout of
+commit 6dc4241 beside the reference copy of the locked files, with an empty
+build folder, on a machine of 15 cores and 47 GB. It applied the patches to a
+copy of the 1.0 sources, synthesized and laid out release 1.2 in the frozen
+outline (M7 power straps 0.816 um wide every 5.4 um), wrote the views, and
+started both workloads side by side on 7 cores each at 07:45. The layout,
+netlist and views came out byte for byte as in run route_1_2 (final DEF
+SHA-256 ``b888be5e...``), so the committed views were the ones compared.
+
+The functional workload was killed three minutes in by the kernel when the
+machine ran out of memory: a clean-clone CI run, a seed sweep and the gate-level
+build of ``make scan-dead-test`` ran beside the sign-off. That was a fault of
+the run, not of the design, and such jobs must not share the machine with a
+sign-off. The shift workload ran to its end in 8,307 s:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  rebuilt      11 of 11 items passed, 11 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 54 s
+   PASS  placement    4 of 4 items passed, 57 s
+   PASS  grid         7 of 7 items passed, 131 s
+   PASS  crossings    8 of 8 items passed, 157 s
+   PASS  design       14 of 14 items passed, 161 s
+   PASS  lvs          7 of 7 items passed, 506 s
+   PASS  electrical   13 of 13 items passed, 601 s
+   PASS  parasitics   3 of 3 items passed, 606 s
+   PASS  corners      11 of 11 items passed, 608 s
+   PASS  slack        36 of 36 items passed, 608 s
+   PASS  equiv        6 of 6 items passed, 615 s
+   PASS  coverage     3 of 3 items passed, 1192 s
+   PASS  rtl          6 of 6 items passed, 1416 s
+   PASS  power        5 of 5 items passed, 1607 s
+   PASS  bench        17 of 17 items passed, 1613 s
+   PASS  macros       15 of 15 items passed, 1770 s
+   FAIL  drc          3 of 4 items passed, 1871 s
+   PASS  gatesim      24 of 24 items passed, 1933 s
+   PASS  routing      6 of 6 items passed, 1980 s
+   PASS  ir           2 of 2 items passed, 2000 s
+   PASS  mutants      2 of 2 items passed, 2184 s
+   PASS  clocks       22 of 22 items passed, 8305 s
+   PASS  exceptions   3 of 3 items passed, 8305 s
+   PASS  constrained  19 of 19 items passed, 8305 s
+   PASS  sdc          22 of 22 items passed, 8307 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL sandpiper_tlb_release_1_2-shift (not signed off): 28 passed; failed: drc; not applicabl
+
+The one failure is DRC:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1871 s
+           fail rule/M7.W.2: 84 of 'Max. horizontal width of M7 : 640nm' at (144.18, 57.00) in sandpiper_tlb, (149.58, 57.00) in sandpiper_tlb, (145.54, 58.88) in sandpiper_tlb and 81 more; stock blocks have none
+
+The M7 power straps of 0.816 um exceed the deck's largest M7 width of 0.64 um.
+The router's checks do not judge supply straps, so the flow had not seen it.
+Figures of the shift workload: setup +12.3 ps and hold +9.4 ps (worst of both
+modes and corners), power 24.91 mW, static drop 0.732% (4.61 mV), 73,203 placed
+cells, 55,996 cells in synthesis, die 26,708.2 um2 (goals 8 of 8), lines 99.02%
+and branches 97.47% covered, mutants 100% and control mutants 85% (survivors 97,
+99 and 107).
+
+The functional workload was run again alone and stopped after 21 checks had
+passed, once the DRC fault showed that the layout would change:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 3 s
+   PASS  rebuilt      11 of 11 items passed, 12 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  placement    4 of 4 items passed, 54 s
+   PASS  structure    7 of 7 items passed, 55 s
+   PASS  grid         7 of 7 items passed, 84 s
+   PASS  design       14 of 14 items passed, 100 s
+   PASS  crossings    8 of 8 items passed, 210 s
+   PASS  lvs          7 of 7 items passed, 282 s
+   PASS  equiv        6 of 6 items passed, 470 s
+   PASS  coverage     3 of 3 items passed, 509 s
+   PASS  rtl          6 of 6 items passed, 580 s
+   PASS  macros       15 of 15 items passed, 744 s
+   PASS  parasitics   3 of 3 items passed, 804 s
+   PASS  electrical   13 of 13 items passed, 804 s
+   PASS  slack        36 of 36 items passed, 807 s
+   PASS  corners      11 of 11 items passed, 807 s
+   PASS  routing      6 of 6 items passed, 1055 s
+   PASS  bench        17 of 17 items passed, 1178 s
+
+The grid was then changed to M7 straps of 0.544 um every 2.7 um (run
+route_1_2b). That layout routes with no router violation, setup +18.0 ps at
+SS and hold +12.0 ps at FF by the router's extraction, and its own checks pass
+(run checks_1_2b). The sign-off's checks that the grid and routing decide were
+run on it (run signoff_checks_1_2b, below); a whole sign-off of it was not run
+in this session, so release 1.2 is not signed off. ``signoff/pending`` says so.
+
+Checks of the layout of 133e011
+-------------------------------
+
+Run signoff_checks_1_2b: the sign-off command's checks that the grid and the
+routes decide, on the layout of run route_1_2b, built from a tree equal to
+133e011 but for one comment in ``flow/settings.tcl`` (``signoff run
+signoff/sandpiper_tlb_release_1_2.toml --only drc,lvs,routing,slack,electrical,power,ir``
+and ``-D workload=shift --only power,ir``):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 222 s
+   PASS  electrical   13 of 13 items passed, 695 s
+   PASS  slack        36 of 36 items passed, 696 s
+   PASS  power        4 of 4 items passed, 960 s
+   PASS  routing      6 of 6 items passed, 1018 s
+   PASS  ir           2 of 2 items passed, 1284 s
+   PASS  drc          3 of 3 items passed, 1299 s
+   SIGNOFF PARTIAL sandpiper_tlb_release_1_2-func (not signed off): 7 passed; not run: lock, design, bench, cover
+   PASS  power        5 of 5 items passed, 523 s
+   PASS  ir           2 of 2 items passed, 751 s
+   SIGNOFF PARTIAL sandpiper_tlb_release_1_2-shift (not signed off): 2 passed; not run: lock, design, bench, cove
+
+Setup +29.1 ps and hold +6.6 ps (worst of both modes and corners), power
+62.75 mW and 24.49 mW, drop 2.16% (13.60 mV) on VDD and 1.86% on VSS in the
+functional workload and 0.67% and 0.58% in shift, worst at the replay queue's
+register file. DRC found no marker beyond a stock block's classes. The shift
+workload's activity run is the bench's ``+test=shift`` on the final netlist,
+and it passed with the exact chain check of the new scan map; a first attempt
+with the map of the 0.816 um layout failed it ("scan_out[0] does not deliver
+scan_in[0] after the map's 702 registers"), as it should. The checks that this
+run left out (the bench, gate-level, coverage, mutation, equivalence,
+crossings, structure and timing-audit checks) passed on the layout of
+6dc4241 in the shift workload above, or on the bench of 4aaa389 (run
+bench_eco_1_2); they were not run on this layout.
+
+The bench at 6dc4241 lacked the late-miss rounds on every walker, so control
+mutant 99 (walker 7's count of misses that may still join a closed walk)
+survived here, as in CI (run ci_1_2b). The rounds were added at 4aaa389
+(``runs/release_1_2_fixes.rst``); the sign-off's bench, coverage and mutant
+checks on that bench (``make signoff-bench-eco``, run bench_eco_1_2) caught
+mutant 99 with ``+test=collide`` and left control survivors 97 and 107,
+release 1.0's 96 and 106 (``runs/mutant_tests.rst``), control mutants 90%.
