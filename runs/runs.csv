@@ -93,3 +93,4 @@ route_1_2b,2026-12-27,133e011,final,18.0,0.0,12.0,0,0,,,"route_1_2 with M7 strap
 checks_1_2b,2026-12-27,133e011,checks,,,,,,,,own checks on route_1_2b: skew 38.3/27.8 ps; insertion SS 374.1-381.2 FF 223.5-230.4; hclk 202.3/112.8; stagger SS 244.4/250.6/256.5 FF 255.9/263.6/262.1; 24 chains 681-708 (1.040); groups 24.72-25.66%; model check 0 failed; view check 0 failed; four-state pass
 signoff_release_1_2,2026-12-27,6dc4241,signoff,12.3,,9.4,0,,26708.2,73203,"make signoff from a clean checkout of 6dc4241 (M7 straps 0.816 um): func workload killed by the kernel out of memory at 3 min (CI, seeds and a gate-level build beside it); shift SIGNOFF FAIL: 28 passed, drc failed (rule M7.W.2, 84 markers, M7 wider than 0.64 um); shift power 24.91 mW ir 0.732%; func rerun alone stopped after 21 checks passed"
 signoff_checks_1_2b,2026-12-27,133e011,signoff,29.1,,6.6,0,0,,72488,"signoff --only drc,lvs,routing,slack,electrical,power,ir (func) and power,ir (shift) on route_1_2b: all pass; drc 3/3 (M7.W.2 gone); setup +29.1 hold +6.6 ps; func 62.75 mW 2.16% VDD 1.86% VSS; shift 24.49 mW 0.67%/0.58%; the shift activity run passes the exact chain check with the new map (failed with the old map)"
+ci_1_2d,2026-12-27,7335626,ci,,,,,,,,"clean clone of 7335626: .ci/run with an empty HOME passed in 892 s (3 targets at once); mutants of release 1.2 with control survivors 97 and 107 only"

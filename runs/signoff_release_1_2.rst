@@ -55,7 +55,16 @@ sign-off. The shift workload ran to its end in 8,307 s:
    N/A   record       22 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL sandpiper_tlb_release_1_2-shift (not signed off): 28 passed; failed: drc; not applicabl
 
-The one failure is DRC:
+The target then ran the own checks on the layout (all passed) and ended with
+exit 2 after 152.6 minutes:
+
+.. code-block:: text
+
+   sign-off: func exit 137, shift exit 1 after 8315 s
+   own checks: pass (sim-x clock-checks final-check views-check model-check)
+   func: no SIGNOFF PASS
+
+The one failure of the shift workload is DRC:
 
 .. code-block:: text
 

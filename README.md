@@ -163,9 +163,8 @@ netlist with the RTL, the early sign-off on the placed layout, the floorplan
 and scan check, and the bad-input cases of the seed sweep, the floorplan,
 scan, clock, view and four-state checks and of the model correction.
 `.ci/run` runs a quarter as many targets at once as there are cores, each on
-four threads. A clean clone of 4aaa389 passed `.ci/run` with an empty HOME in 783 s
-(13 minutes) on 15 cores, three targets at once, beside a whole sign-off run
-(run ci_1_2c).
+four threads. A clean clone of 7335626 passed `.ci/run` with an empty HOME in 892 s
+(15 minutes) on 15 cores, three targets at once (run ci_1_2d).
 
 The release run is `make signoff`. From an empty build folder it applies the
 patches to a copy of the sources, synthesizes and lays out release 1.2, writes
