@@ -18,11 +18,10 @@ at RTL freeze as a limit of the sign-off configuration, and its netlist fills
 utilization was judged at RTL freeze (52.25%). Its clock trees, scan chains,
 power grid and every view differ from those of releases 1.0 and 1.1, and some
 of its pins moved (see Pins). The figures below are those of release 1.2, from
-run checks_1_2b (``make sim-x``, ``make clock-checks``, ``make final-check``,
-``make views-check`` and ``make model-check`` on the release 1.2 layout, all
-passing) and the sign-off's layout checks of run signoff_checks_1_2b, unless a
-table names another run. Release 1.2 has not had a whole sign-off of this
-layout (see the README).
+its sign-off, run signoff_release_1_2b (both workloads with SIGNOFF PASS, and
+``make sim-x``, ``make clock-checks``, ``make final-check``, ``make
+views-check`` and ``make model-check`` on the same layout, all passing), unless
+a table names another run.
 
 Port rules of release 1.2
 -------------------------
@@ -47,7 +46,7 @@ rate", "Main TLB and micro-TLBs" and "Reads to L2 (AXI4)"):
   writes its table descriptors into the walk cache only after its last read, so
   a walk that ends with BUS_ERROR leaves none of its descriptors cached.
 
-.. list-table:: Figures that differ between releases, runs signoff_release_1_0, signoff_release_1_1, checks_1_2b and signoff_checks_1_2b
+.. list-table:: Figures that differ between releases, runs signoff_release_1_0, signoff_release_1_1 and signoff_release_1_2b
    :header-rows: 1
 
    * - Figure
@@ -200,7 +199,7 @@ neighbours on M5 and M7, because the M5 and M7 straps every 2.7 um leave other
 tracks free. No pin lies more than 0.51 um from its place in release 1.0, and
 the east and west pins have not moved.
 
-.. list-table:: Pins of run checks_1_2b, in pin order
+.. list-table:: Pins of run signoff_release_1_2b, in pin order
    :header-rows: 1
 
    * - Edge
@@ -418,7 +417,7 @@ they can be tighter than the SDC there. The table gives the models' worst input
 setup and hold and their latest and earliest clock-to-output for each
 interface, mode and corner.
 
-.. list-table:: Liberty model figures against the netlist, in ps, run checks_1_2b (``make model-check``, ``scripts/model_figures.py``)
+.. list-table:: Liberty model figures against the netlist, in ps, run signoff_release_1_2b (``make model-check``, ``scripts/model_figures.py``)
    :header-rows: 1
 
    * - Interface
@@ -623,7 +622,7 @@ already hold the block's derates. The chip must therefore apply its global
 derate of 5% early and late to the block as to any cell, and not to the block's
 timing checks. With that derate the models agree with the netlist within 1.3 ps
 at every output in ``func`` and 1.7 ps in ``shift``, within 0.08 ps at every
-input's setup and 0.01 ps at every input's hold (run checks_1_2b), against the
+input's setup and 0.01 ps at every input's hold (run signoff_release_1_2b), against the
 check's tolerance of 5 ps or 1% of the delay.
 
 The router's model writer leaves out each path that passes an arc from one
@@ -634,7 +633,7 @@ and where an input's worst setup or hold slack changes, it raises that input's
 constraint tables by the change (``scripts/model_o2o.py``; the model carries a
 comment at the pin). In this layout one input changes, in both modes:
 
-.. list-table:: Model constraints raised for paths through output-to-output arcs, run checks_1_2b
+.. list-table:: Model constraints raised for paths through output-to-output arcs, run signoff_release_1_2b
    :header-rows: 1
 
    * - Pin
@@ -689,7 +688,7 @@ Cell and net delays are derated by 5% early and late in both modes. The block
 builds its own clock trees. In ``func`` the four group trees of ``clk`` are
 balanced to one insertion delay.
 
-.. list-table:: Clock insertion delay and skew, run checks_1_2b (``make clock-checks``)
+.. list-table:: Clock insertion delay and skew, run signoff_release_1_2b (``make clock-checks``)
    :header-rows: 1
 
    * - Figure
@@ -750,7 +749,7 @@ Each step must be 250 ps within 10%. The steps are measured as the difference
 of the mean clock arrivals of adjacent groups, without the derates, since the
 stagger is a designed delay.
 
-.. list-table:: Stagger steps, run checks_1_2b (``make clock-checks``)
+.. list-table:: Stagger steps, run signoff_release_1_2b (``make clock-checks``)
    :header-rows: 1
 
    * - Step
@@ -810,7 +809,7 @@ The block has 24 chains from ``scan_in[i]`` to ``scan_out[i]``, six in each
 shift-clock group. Fabric registers count in group 0. Clock gates open and the
 SRAM chip enables are held off while ``scan_en`` is 1.
 
-.. list-table:: Scan chains and groups, run checks_1_2b (``make final-check``, ``make clock-checks``, the scan group map)
+.. list-table:: Scan chains and groups, run signoff_release_1_2b (``make final-check``, ``make clock-checks``, the scan group map)
    :header-rows: 1
 
    * - Group
@@ -961,13 +960,13 @@ the power.
      - 2.16% (13.60 mV), 1.86% (11.69 mV)
      - 2.4%
      - 0.30%, 0.68%
-     - signoff_checks_1_2b
+     - signoff_release_1_2b
    * - shift
      - 24.49 mW
      - 0.67% (4.23 mV), 0.58% (3.63 mV)
      - 3%
      - 2.33%, 2.42%
-     - signoff_checks_1_2b
+     - signoff_release_1_2b
 
 The functional workload has all four ports hitting every cycle, the walkers
 busy and the pass-through bus toggling at 50%. The shift workload shifts random

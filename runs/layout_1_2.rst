@@ -115,6 +115,8 @@ by the router's extraction. Its own checks (run checks_1_2b) pass: skew
 38.3 ps at SS and 27.8 ps at FF, stagger steps 244.4, 250.6 and 256.5 ps at SS
 and 255.9, 263.6 and 262.1 ps at FF, 24 chains of 681 to 708 flops (ratio
 1.040), groups 24.72 to 25.66%, model check 0 failed, four-state check pass.
+The whole sign-off of this layout (run signoff_release_1_2b) gave SIGNOFF PASS
+in both workloads, and its own checks passed (``runs/signoff_release_1_2.rst``).
 
 Own checks
 ----------

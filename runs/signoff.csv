@@ -87,3 +87,47 @@ sandpiper_tlb_abort_ctx-shift,setup_slack_ns,0.026926
 sandpiper_tlb_abort_ctx-shift,synth_cells,50807
 sandpiper_tlb_abort_ctx-shift,timed_endpoints,61140
 sandpiper_tlb_abort_ctx-shift,wire_length_um,732249
+sandpiper_tlb_release_1_2-func,bench_mtlb_hit_latency,6
+sandpiper_tlb_release_1_2-func,bench_mtlb_hit_rate,4
+sandpiper_tlb_release_1_2-func,bench_shift_end_ns,10407.5
+sandpiper_tlb_release_1_2-func,bench_shift_start_ns,405.5
+sandpiper_tlb_release_1_2-func,bench_utlb_hit_latency,1
+sandpiper_tlb_release_1_2-func,bench_utlb_hit_rate,4
+sandpiper_tlb_release_1_2-func,bench_workload_end_ns,5194.2
+sandpiper_tlb_release_1_2-func,bench_workload_start_ns,478.3
+sandpiper_tlb_release_1_2-func,cell_area_um2,11812
+sandpiper_tlb_release_1_2-func,core_area_um2,25964.1
+sandpiper_tlb_release_1_2-func,die_area_um2,26708.2
+sandpiper_tlb_release_1_2-func,die_aspect_ratio,2
+sandpiper_tlb_release_1_2-func,excepted_endpoints,27163
+sandpiper_tlb_release_1_2-func,exceptions,19
+sandpiper_tlb_release_1_2-func,hold_slack_ns,0.006588
+sandpiper_tlb_release_1_2-func,max_delays_ns,3.409
+sandpiper_tlb_release_1_2-func,period_ns,0.909
+sandpiper_tlb_release_1_2-func,power_mw,62.754
+sandpiper_tlb_release_1_2-func,setup_slack_ns,0.029072
+sandpiper_tlb_release_1_2-func,synth_cells,55996
+sandpiper_tlb_release_1_2-func,timed_endpoints,70650
+sandpiper_tlb_release_1_2-func,wire_length_um,775495
+sandpiper_tlb_release_1_2-shift,bench_mtlb_hit_latency,6
+sandpiper_tlb_release_1_2-shift,bench_mtlb_hit_rate,4
+sandpiper_tlb_release_1_2-shift,bench_shift_end_ns,10407.5
+sandpiper_tlb_release_1_2-shift,bench_shift_start_ns,405.5
+sandpiper_tlb_release_1_2-shift,bench_utlb_hit_latency,1
+sandpiper_tlb_release_1_2-shift,bench_utlb_hit_rate,4
+sandpiper_tlb_release_1_2-shift,bench_workload_end_ns,5194.2
+sandpiper_tlb_release_1_2-shift,bench_workload_start_ns,478.3
+sandpiper_tlb_release_1_2-shift,cell_area_um2,11812
+sandpiper_tlb_release_1_2-shift,core_area_um2,25964.1
+sandpiper_tlb_release_1_2-shift,die_area_um2,26708.2
+sandpiper_tlb_release_1_2-shift,die_aspect_ratio,2
+sandpiper_tlb_release_1_2-shift,excepted_endpoints,27163
+sandpiper_tlb_release_1_2-shift,exceptions,19
+sandpiper_tlb_release_1_2-shift,hold_slack_ns,0.006588
+sandpiper_tlb_release_1_2-shift,max_delays_ns,3.409
+sandpiper_tlb_release_1_2-shift,period_ns,0.909
+sandpiper_tlb_release_1_2-shift,power_mw,24.4901
+sandpiper_tlb_release_1_2-shift,setup_slack_ns,0.029072
+sandpiper_tlb_release_1_2-shift,synth_cells,55996
+sandpiper_tlb_release_1_2-shift,timed_endpoints,70650
+sandpiper_tlb_release_1_2-shift,wire_length_um,775495

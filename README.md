@@ -13,23 +13,27 @@ with full scan in 24 chains and four staggered shift-clock groups.
 
 ![Routed layout](doc/layout.png)
 
-**Status: release 1.2, not signed off.** Release 1.2 mends four faults of release
-1.1 and judges the static drop from the chip's bump array. Micro-TLB hits and
-misaligned requests no longer wait behind misses of their port; a walk that
-ends with BUS_ERROR no longer leaves its table descriptors in the walk cache;
-and misses that meet a walk of their page join it however many they are
-(`runs/release_1_2_fixes.rst`). The drop is now measured from one bump array at
-50 um pitch that carries both nets on alternate sites, at its worst alignment
-to the block, and the grid was made denser to meet it
+**Status: release 1.2, signed off.** `make signoff` from a clean checkout of
+29bcc08, whose layout is that of 133e011, gave SIGNOFF PASS in both workloads,
+and every own check passed (run signoff_release_1_2b,
+`runs/signoff_release_1_2.rst`); `signoff/pending` is empty.
+
+Release 1.2 mends four faults of release 1.1 and judges the static drop from the
+chip's bump array. Micro-TLB hits and misaligned requests no longer wait behind
+misses of their port; a walk that ends with BUS_ERROR no longer leaves its table
+descriptors in the walk cache; and misses that meet a walk of their page join it
+however many they are (`runs/release_1_2_fixes.rst`). The drop is now measured
+from one bump array at 50 um pitch that carries both nets on alternate sites, at
+its worst alignment to the block, and the grid was made denser to meet it
 (`runs/bump_alignment.rst`). The RTL and bench changes are patches in
-`eco/release_1_2/`, applied after release 1.1's patches in `eco/abort_ctx/` to
-a copy of the 1.0 sources, which stay as released. Release 1.2 is a new layout
-of that copy in the outline frozen at RTL freeze, 231.12 x 115.56 um, which its
+`eco/release_1_2/`, applied after release 1.1's patches in `eco/abort_ctx/` to a
+copy of the 1.0 sources, which stay as released. Release 1.2 is a new layout of
+that copy in the outline frozen at RTL freeze, 231.12 x 115.56 um, which its
 netlist fills to 56.96% at the floorplan (52.25% at RTL freeze), with a 16 um
-walk-cache channel, M5 and M7 power straps every 2.7 um and hold repaired on
-the extracted routes (`runs/layout_1_2.rst`). Pins keep their sides and layers; some move by up to
-0.51 um and some adjacent pins on M5 and M7 trade places, so the chip takes
-release 1.2's LEF and pin order (`doc/integration.rst`).
+walk-cache channel, M5 and M7 power straps every 2.7 um and hold repaired on the
+extracted routes (`runs/layout_1_2.rst`). Pins keep their sides and layers; some
+move by up to 0.51 um and some adjacent pins on M5 and M7 trade places, so the
+chip takes release 1.2's LEF and pin order (`doc/integration.rst`).
 
 A checkout holds no tags, so a release is checked out by its commit. `make
 signoff` rebuilds and signs off the release of the commit checked out.
@@ -38,7 +42,7 @@ signoff` rebuilds and signs off the release of the commit checked out.
 |---|---|---|---|
 | 1.0 | 9cacd0f (record and README 6baabd3) | signoff_release_1_0; signoff_record_1_0 (`make signoff-1.0` at b96950f) | the block |
 | 1.1 | 7ade5b8; current bench at 70cdfe4 | signoff_release_1_1; signoff_regression_1_1 (at 70cdfe4) | ABORT_CTX as an ECO on the 1.0 database |
-| 1.2 (not signed off) | 133e011 | signoff_release_1_2 (whole, at 6dc4241, M7 straps 0.816 um); signoff_checks_1_2b (at 133e011); bench_eco_1_2 (at 4aaa389) | four faults of 1.1 mended, drop judged from the chip's bump array, laid out anew in the frozen outline |
+| 1.2 | 133e011 (layout); records at 29bcc08 and later | signoff_release_1_2b (`make signoff` at 29bcc08) | four faults of 1.1 mended, drop judged from the chip's bump array, laid out anew in the frozen outline |
 
 The ECO stages of release 1.1 (`tools/eco.mk`, `flow/eco_*.tcl`,
 `scripts/eco_patch.py`, `signoff/sandpiper_tlb_abort_ctx.toml`) stay in the
@@ -46,25 +50,8 @@ tree but are no longer part of the build or CI; they run at commit 66377c1.
 Release 1.0's layout at this commit would take release 1.2's grid and feed
 points, so release 1.0 is rebuilt from its own commit.
 
-Release 1.2 is not signed off. Its whole sign-off (`make signoff` from a clean
-checkout of 6dc4241 with an empty build folder, run signoff_release_1_2) laid
-out the design byte for byte as committed and ran both workloads. The shift
-workload passed 28 checks and failed one: DRC rule M7.W.2, 84 markers where the
-M7 power straps, 0.816 um wide then, exceed the deck's 0.64 um. The functional
-workload was killed by the kernel three minutes in, when jobs run beside it
-took the machine's memory; run again alone, it had passed 21 checks when it was
-stopped. M7 now has straps of 0.544 um every 2.7 um (commit 133e011, run
-route_1_2b). On that layout the sign-off's checks that the grid and routing
-decide were run (run signoff_checks_1_2b: DRC, LVS, routing, slack, electrical, power and drop of both workloads pass; setup +29.1 ps and hold +6.6 ps; drop 2.16% functional and 0.67% shift, and the shift workload's gate-level run passes the exact chain check with the new scan map), and every own check passed
-(run checks_1_2b); no whole sign-off of it was run. `signoff/pending` names
-what is open, and `runs/signoff_release_1_2.rst` gives the reports.
-
 Open, with reasons:
 
-- No whole sign-off of the layout of 133e011 was run. Its DRC, LVS, routing,
-  slack, electrical, power and drop checks pass (run signoff_checks_1_2b), and
-  the rest of the sign-off passed on the layout of 6dc4241, which differs in
-  its M7 straps, routes and repair buffers.
 - The bench's workload run (all ports busy, walkers busy) takes 5% longer on
   release 1.2 than on release 1.1 (window 4,700 against 4,471 ns, run
   walker_slots): a miss that waits for a full walker of its page holds up the
@@ -109,11 +96,9 @@ Open, with reasons:
   bench_eco_1_2). What is left is unreachable in specified operation or reached
   only from an unused state code before reset (`runs/seed_sweep.rst`).
 
-The figures below come from the runs that the table names: on the layout of
-133e011 the sign-off's layout checks (signoff_checks_1_2b) and the own checks
-(checks_1_2b), and the whole sign-off at 6dc4241 (signoff_release_1_2) for the
-checks that were not run again. Records are in `runs/`
-(`runs/signoff_release_1_2.rst`, `runs/layout_1_2.rst`,
+The figures below come from run signoff_release_1_2b, the sign-off and the own
+checks of the release run, unless the table names another run. Records are in
+`runs/` (`runs/signoff_release_1_2.rst`, `runs/layout_1_2.rst`,
 `runs/release_1_2_fixes.rst`, `runs/bump_alignment.rst`, and those of the
 earlier releases); `runs/runs.csv` lists every run with its commit.
 
@@ -121,32 +106,32 @@ earlier releases); `runs/runs.csv` lists every run with its commit.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Core clock 1.1 GHz, setup and hold at SS, TT and FF, func and shift | met, slack 36 of 36 items: setup +29.1 ps, hold +6.6 ps, worst of both modes and corners, on the layout of 133e011 (+12.3 and +9.4 ps on that of 6dc4241) | signoff_checks_1_2b, signoff_release_1_2 |
-| Release 1.1's four faults mended, each with a bench test that fails on release 1.1 | on release 1.1 `+test=utlb_hit_latency` ends with 14 errors, `+test=faults` with 24, `+test=collide` with 9; release 1.2 passes all twelve runs | bench_1_2, signoff_release_1_2 |
-| Micro-TLB hit rate, at least 4.0 a cycle | 4.000 | signoff_release_1_2 (bench `+test=utlb_hit_rate`) |
-| Main-TLB hit rate over four banks, at least 4.0 a cycle | 4.000 | signoff_release_1_2 (bench `+test=mtlb_hit_rate`) |
-| Micro-TLB hit latency 1, main-TLB hit latency at most 9 | 1 and 6, and latency 1 for every hit that the port monitor judges | signoff_release_1_2 (bench) |
-| Outline 2:1, 52% starting utilization | 231.12 x 115.56 um, frozen at RTL freeze (52.25% there); release 1.2's netlist fills 56.96% | route_1_2, signoff_release_1_2 (goals) |
+| Core clock 1.1 GHz, setup and hold at SS, TT and FF, func and shift | met, slack 36 of 36 items in each workload: setup +29.1 ps, hold +6.6 ps, worst of both modes and corners | signoff_release_1_2b |
+| Release 1.1's four faults mended, each with a bench test that fails on release 1.1 | on release 1.1 `+test=utlb_hit_latency` ends with 14 errors, `+test=faults` with 24, `+test=collide` with 9; release 1.2 passes all twelve runs | bench_1_2, signoff_release_1_2b (bench) |
+| Micro-TLB hit rate, at least 4.0 a cycle | 4.000 | signoff_release_1_2b (bench `+test=utlb_hit_rate`) |
+| Main-TLB hit rate over four banks, at least 4.0 a cycle | 4.000 | signoff_release_1_2b (bench `+test=mtlb_hit_rate`) |
+| Micro-TLB hit latency 1, main-TLB hit latency at most 9 | 1 and 6, and latency 1 for every hit that the port monitor judges | signoff_release_1_2b (bench) |
+| Outline 2:1, 52% starting utilization | 231.12 x 115.56 um, frozen at RTL freeze (52.25% there); release 1.2's netlist fills 56.96% at the floorplan | route_1_2, signoff_release_1_2b (goals 8 of 8) |
 | SLVT at most 28% of cells | 3.06% | route_1_2b |
-| Signal routing M1 to M7, M8 and M9 power only | met, no router violation | signoff_checks_1_2b, route_1_2b |
-| DRC and LVS | pass on the layout of 133e011 (no class beyond a stock block's); the layout of 6dc4241 failed rule M7.W.2 | signoff_checks_1_2b, signoff_release_1_2 |
-| Static IR drop from a 50 um bump array, functional at most 2.4% (3% at 1.25x) | 2.16% (13.60 mV) at 62.75 mW, at the worst measured alignment of the chip's array (estimate: SRAM power from Liberty, at least the specification's) | signoff_checks_1_2b, bump_alignment |
-| Static IR drop, shift at most 3% | 0.67% (4.23 mV) at 24.49 mW (estimate, as above) | signoff_checks_1_2b |
-| Slew, capacitance, fanout, port buffers | pass, 13 of 13 | signoff_checks_1_2b, signoff_release_1_2 |
-| Port budgets and constraints | pass in the shift workload: sdc 22 of 22, constrained 19, exceptions 3, clocks 22; the functional workload's audit was not reached | signoff_release_1_2 |
-| 24 chains within 5% | 681 to 708 flops, ratio 1.040 | checks_1_2b (`make final-check`) |
-| Four groups, each 24 to 26% of flops | 24.72 to 25.66% | checks_1_2b (`make final-check`) |
-| Stagger 250 ps within 10% per step | SS 244.4, 250.6, 256.5 ps; FF 255.9, 263.6, 262.1 ps | checks_1_2b (`make clock-checks`) |
-| Skew across the clk registers of the four trees | 38.3 ps at SS, 27.8 ps at FF (limit 45.5) | checks_1_2b (`make clock-checks`) |
-| Insertion delay for the chip's trees | clk group means 374.1 to 381.2 ps at SS, 223.5 to 230.4 ps at FF; hclk 202.3 ps at SS, 112.8 ps at FF | checks_1_2b (`make clock-checks`) |
-| About 50,000 instances after scan insertion | 56,007 cells in synthesis (release 1.0: 50,446); 72,488 placed cells | route_1_2b |
-| Scan shift through every chain on the final netlist | each chain delivers `scan_in` after exactly its mapped length, inverted when the length is odd, in the gate simulation of the final netlist; a copy with chain 5 tied to 0 fails | signoff_release_1_2 (gatesim), scan_dead_1_2 (`make scan-dead-test`) |
-| Coverage of lines and branches, 90% | 99.02% lines, 97.47% branches | bench_eco_1_2, signoff_release_1_2 |
-| No control output unknown after reset (four-state simulation) | pass | checks_1_2b (`make sim-x`) |
-| Mutants caught by the bench | 30 of 30 in all modules, 18 of 20 in control logic; the survivors 97 and 107 are release 1.0's 96 and 106, equivalent at the ports (`runs/mutant_tests.rst`). The bench of 6dc4241 left 99 as well | bench_eco_1_2, signoff_release_1_2 |
+| Signal routing M1 to M7, M8 and M9 power only | met, no router violation | signoff_release_1_2b (routing 6 of 6), route_1_2b |
+| DRC and LVS | pass: no marker beyond a stock block's rule classes, LVS 7 of 7 | signoff_release_1_2b |
+| Static IR drop from a 50 um bump array, functional at most 2.4% (3% at 1.25x) | 2.16% (13.60 mV) on VDD and 1.86% on VSS at 62.75 mW, at the worst measured alignment of the chip's array (estimate: SRAM power from Liberty, at least the specification's) | signoff_release_1_2b, bump_alignment |
+| Static IR drop, shift at most 3% | 0.67% (4.23 mV) on VDD and 0.58% on VSS at 24.49 mW (estimate, as above) | signoff_release_1_2b |
+| Slew, capacitance, fanout, port buffers | pass, 13 of 13 | signoff_release_1_2b |
+| Port budgets and constraints | pass in both workloads: sdc 22 of 22, constrained 19 of 19, exceptions 3 of 3, clocks 22 of 22 | signoff_release_1_2b |
+| 24 chains within 5% | 681 to 708 flops, ratio 1.040 | signoff_release_1_2b (`make final-check`) |
+| Four groups, each 24 to 26% of flops | 24.72 to 25.66% | signoff_release_1_2b (`make final-check`) |
+| Stagger 250 ps within 10% per step | SS 244.4, 250.6, 256.5 ps; FF 255.9, 263.6, 262.1 ps | signoff_release_1_2b (`make clock-checks`) |
+| Skew across the clk registers of the four trees | 38.3 ps at SS, 27.8 ps at FF (limit 45.5) | signoff_release_1_2b (`make clock-checks`) |
+| Insertion delay for the chip's trees | clk group means 374.1 to 381.2 ps at SS, 223.5 to 230.4 ps at FF; hclk 202.3 ps at SS, 112.8 ps at FF | signoff_release_1_2b (`make clock-checks`) |
+| About 50,000 instances after scan insertion | 56,007 cells in synthesis (release 1.0: 50,446); 72,488 placed cells | route_1_2b, signoff_release_1_2b |
+| Scan shift through every chain on the final netlist | each chain delivers `scan_in` after exactly its mapped length, inverted when the length is odd, in the gate simulation of the final netlist; a copy with chain 5 tied to 0 fails | signoff_release_1_2b (gatesim 24 of 24), scan_dead_1_2 (`make scan-dead-test`) |
+| Coverage of lines and branches, 90% | 99.02% lines, 97.47% branches | signoff_release_1_2b |
+| No control output unknown after reset (four-state simulation) | pass | signoff_release_1_2b (`make sim-x`) |
+| Mutants caught by the bench | 30 of 30 in all modules, 18 of 20 in control logic; the survivors 97 and 107 are release 1.0's 96 and 106, equivalent at the ports (`runs/mutant_tests.rst`) | signoff_release_1_2b |
 | Every bench run over seeds 1 to 30, both releases | 720 runs; 4 fail, all listed and of the 1.0 bench (invalidate 6, 7, 9, collide 17); none of release 1.2 | seeds_1_2b (`make seeds`) |
-| Hand-off views | LEF, pin order, scan group map, Liberty and SDC per mode and corner in `views/release_1_2/`, written from the layout of 133e011; view check passes | checks_1_2b |
-| Liberty models time the ports as the netlist does (5 ps or 1%) | met: outputs within 1.7 ps, input setup within 0.08 ps and hold within 0.01 ps | checks_1_2b (`make model-check`) |
+| Hand-off views | LEF, pin order, scan group map, Liberty and SDC per mode and corner in `views/release_1_2/`, written from the layout of 133e011; view check passes, and the sign-off's rebuilt check finds them equal to a clean build | signoff_release_1_2b |
+| Liberty models time the ports as the netlist does (5 ps or 1%) | met: outputs within 1.7 ps, input setup within 0.08 ps and hold within 0.01 ps | signoff_release_1_2b (`make model-check`) |
 
 ## Using the repository
 
@@ -172,8 +157,8 @@ its views, runs the two workloads of its sign-off configuration
 (`signoff/sandpiper_tlb_release_1_2.toml`) side by side on half the cores each
 with `--record`, and then the project's own checks on the layout. It fails if
 either workload misses SIGNOFF PASS or any own check fails or cannot run. On
-15 cores it takes about 2.5 hours, most of it the timing audit of both modes in
-each workload. Run one whole sign-off at a time and nothing heavy beside it: a
+15 cores it took 2 h 53 min (run signoff_release_1_2b), most of it the timing
+audit of both modes in each workload. Run one whole sign-off at a time and nothing heavy beside it: a
 second pair, or CI, seed sweeps and gate-level builds beside one, ran a 47 GB
 machine out of memory. `make signoff SIGNOFF_FLAGS=--release` applies
 the release bars instead of recording. `RELEASE=1.0` selects release 1.0's
