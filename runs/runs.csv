@@ -95,3 +95,4 @@ signoff_release_1_2,2026-12-27,6dc4241,signoff,12.3,,9.4,0,,26708.2,73203,"make 
 signoff_checks_1_2b,2026-12-27,133e011,signoff,29.1,,6.6,0,0,,72488,"signoff --only drc,lvs,routing,slack,electrical,power,ir (func) and power,ir (shift) on route_1_2b: all pass; drc 3/3 (M7.W.2 gone); setup +29.1 hold +6.6 ps; func 62.75 mW 2.16% VDD 1.86% VSS; shift 24.49 mW 0.67%/0.58%; the shift activity run passes the exact chain check with the new map (failed with the old map)"
 ci_1_2d,2026-12-27,7335626,ci,,,,,,,,"clean clone of 7335626: .ci/run with an empty HOME passed in 892 s (3 targets at once); mutants of release 1.2 with control survivors 97 and 107 only"
 signoff_release_1_2b,2026-12-27,29bcc08,signoff,29.1,,6.6,0,0,26708.2,72488,"make signoff from a clean checkout of 29bcc08 (layout of 133e011, M7 straps 0.544 um), empty build folder, nothing else running: func SIGNOFF PASS 29 passed, shift SIGNOFF PASS 29 passed, own checks pass, exit 0 after 2 h 53 min; final DEF as route_1_2b; func 62.75 mW ir 2.16% VDD 1.86% VSS; shift 24.49 mW 0.67%/0.58%; lines 99.02% branches 97.47%; mutants 100% control 90% (survivors 97 107); skew 38.3/27.8 ps; chains 681-708"
+ci_1_2e,2026-12-27,7f5f0cb,ci,,,,,,,,"clean clone of 7f5f0cb: .ci/run with an empty HOME passed in 740 s (3 targets at once); mutants of release 1.2 with control survivors 97 and 107 only"

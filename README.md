@@ -143,26 +143,26 @@ It runs the sign-off command on the RTL and testbench (`lock`, `design`,
 `bench`, `coverage`, `mutants`) of release 1.0 and of the patched copy of
 release 1.2, every bench run of both releases over seeds 1 to 30 against the
 known failures, the invalidation mutants, and for release 1.2 synthesis, the
-floorplan and placement with their checks, the equivalence of the placed
-netlist with the RTL, the early sign-off on the placed layout, the floorplan
-and scan check, and the bad-input cases of the seed sweep, the floorplan,
-scan, clock, view and four-state checks and of the model correction.
-`.ci/run` runs a quarter as many targets at once as there are cores, each on
-four threads. A clean clone of 7335626 passed `.ci/run` with an empty HOME in 892 s
-(15 minutes) on 15 cores, three targets at once (run ci_1_2d).
+floorplan and placement with their checks, the equivalence of the placed netlist
+with the RTL, the early sign-off on the placed layout, the floorplan and scan
+check, and the bad-input cases of the seed sweep, the floorplan, scan, clock,
+view and four-state checks and of the model correction. `.ci/run` runs a quarter
+as many targets at once as there are cores, each on four threads. A clean clone
+of 7f5f0cb passed `.ci/run` with an empty HOME in 740 s (12 minutes) on 15
+cores, three targets at once (run ci_1_2e).
 
 The release run is `make signoff`. From an empty build folder it applies the
 patches to a copy of the sources, synthesizes and lays out release 1.2, writes
 its views, runs the two workloads of its sign-off configuration
 (`signoff/sandpiper_tlb_release_1_2.toml`) side by side on half the cores each
 with `--record`, and then the project's own checks on the layout. It fails if
-either workload misses SIGNOFF PASS or any own check fails or cannot run. On
-15 cores it took 2 h 53 min (run signoff_release_1_2b), most of it the timing
-audit of both modes in each workload. Run one whole sign-off at a time and nothing heavy beside it: a
-second pair, or CI, seed sweeps and gate-level builds beside one, ran a 47 GB
-machine out of memory. `make signoff SIGNOFF_FLAGS=--release` applies
-the release bars instead of recording. `RELEASE=1.0` selects release 1.0's
-RTL, configuration and build folder (`make signoff-1.0`).
+either workload misses SIGNOFF PASS or any own check fails or cannot run. On 15
+cores it took 2 h 53 min (run signoff_release_1_2b), most of it the timing audit
+of both modes in each workload. Run one whole sign-off at a time and nothing
+heavy beside it: a second pair, or CI, seed sweeps and gate-level builds beside
+one, ran a 47 GB machine out of memory. `make signoff SIGNOFF_FLAGS=--release`
+applies the release bars instead of recording. `RELEASE=1.0` selects release
+1.0's RTL, configuration and build folder (`make signoff-1.0`).
 
 | Target | What it does |
 |---|---|
