@@ -60,7 +60,7 @@ Functional workload:
    PASS  goals        8 of 8 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       22 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS sandpiper_tlb_release_1_2-func: 29 passed; not applicable: frozen, antenna, levels, faults, recor
+   SIGNOFF PASS sandpiper_tlb_release_1_2-func: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 Shift workload:
 
@@ -100,7 +100,7 @@ Shift workload:
    PASS  goals        8 of 8 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       22 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS sandpiper_tlb_release_1_2-shift: 29 passed; not applicable: frozen, antenna, levels, faults, reco
+   SIGNOFF PASS sandpiper_tlb_release_1_2-shift: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 Figures of the run (``build/signoff/*/report.json``; the recorded ones are in
 ``runs/signoff.csv``):
@@ -242,8 +242,8 @@ The grid was then changed to M7 straps of 0.544 um every 2.7 um (run
 route_1_2b). That layout routes with no router violation, setup +18.0 ps at
 SS and hold +12.0 ps at FF by the router's extraction, and its own checks pass
 (run checks_1_2b). The sign-off's checks that the grid and routing decide were
-run on it (run signoff_checks_1_2b, below); a whole sign-off of it was not run
-in this session, so release 1.2 is not signed off. ``signoff/pending`` says so.
+run on it (run signoff_checks_1_2b, below). Release 1.2 was not signed off
+until the whole sign-off of that layout, run signoff_release_1_2b (above).
 
 Checks of the layout of 133e011
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
